@@ -344,7 +344,7 @@ Macros                             14,045 um2
 Core area at 52%                   (13,490 + 14,045) / 0.52 = 52,951 um2
 Core                               292.30 x 181.17 um, in whole rows and sites
 Margin for pins                    2.16 um on each side
-Die                                296.62 x 185.49 um (aspect 1.599), 55,021 um2
+Die                                296.62 x 185.49 um (aspect 1.599), 55,020 um2
 =================================  =====================================================
 
 The CCM memories form one row, 84 um tall, along the north edge in the western part: ``rmep_cfg`` 0 to 3 side
@@ -393,3 +393,13 @@ level 1, each with 127 childless services at level 2, with ``desc_ready`` high a
 specification requires at least 1,000. ``ccm_per_kcycle`` is the number of records accepted per 1,000 cycles.
 The workload run also compares the descriptor and interrupt trace, cycle for cycle, with the trace of the first
 complete RTL revision, recorded in ``tests/cases/`` with the command and commit that made it.
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit ``71c8905``, the first complete revision, whose files in ``rtl/`` are those of
+every later commit up to the freeze's declaration. The outline above (296.62 x 185.49 um, 55,020 um2 of die)
+is the one that the 52% starting utilization gave, and becomes the die-area goal. From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test, named in its commit message, and keeps
+the recorded workload trace identical.
+

@@ -110,17 +110,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 # Overflow left after twelve extra iterations goes on to the detailed router
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
 
-# No repair after global route in this pass: setup met after the tree, and
-# more hold buffers would crowd the routing further
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global route, on the routes' parasitics, at both corners
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Iterations 0 and 1 only, for a first pass to GDS: iteration 0 alone took
-# 26 minutes and 41 GB, and left 62,355 markers
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router's own default is 64 iterations. Its first took 26 minutes and
+# 41 GB at 8 threads in route_01; the later ones rework only the regions
+# with markers. Twenty bound the run's time; markers left after them stay
+# in the database and show in the routing and drc checks.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ----------------------------------------------------------------------------
 # Finishing

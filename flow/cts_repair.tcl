@@ -48,6 +48,24 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Clock port drivers
+# ----------------------------------------------------------------------------
+
+# The tree's root stands near the middle of its sinks, up to 80 um from the
+# clock pin, and the port's own driver would carry that wire. A BUFx12f just
+# inside the core at each clock pin drives it instead.
+set core [[ord::get_db_block] getCoreArea]
+foreach clock {core_clk mgmt_clk} {
+    set bterm [[ord::get_db_block] findBTerm $clock]
+    set box   [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000) / 1000.0}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000) / 1000.0}]
+    insert_buffer -net $clock -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name clkport_$clock -net_name clkport_$clock
+    puts [format "cts: %s port buffered at (%.1f, %.1f)" $clock $x $y]
+}
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree built
 # ----------------------------------------------------------------------------
 

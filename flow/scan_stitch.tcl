@@ -182,37 +182,72 @@ proc split_by_x {units groups} {
     return $result
 }
 
-# Serpentine from south to north in bands of rows. The band height that
-# gives the least wire is about sqrt(3 W H / n) for n flops in a W x H area:
-# a band's sweep costs W, and each flop's detour within the band h/3.
-proc serpentine_up {units row_height} {
-    if {![llength $units]} {
+# Serpentine from south to north in bands of rows, over items of the form
+# {x y units}. The band height that gives the least wire is about
+# sqrt(3 W H / n) for n items in a W x H area: a band's sweep costs W, and
+# each item's detour within the band h/3. Returns the items' units in order.
+proc serpentine_up {items row_height} {
+    if {![llength $items]} {
         return {}
     }
-    set xs [lmap unit $units {unit_x $unit}]
-    set ys [lmap unit $units {unit_y $unit}]
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
     set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
     set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
     set bottom [tcl::mathfunc::min {*}$ys]
-    set band   [expr {max($row_height, sqrt(3.0 * $width * $height / [llength $units]))}]
+    set band   [expr {max($row_height, sqrt(3.0 * $width * $height / [llength $items]))}]
 
     set keyed {}
-    foreach unit $units {
-        set index [expr {int(([unit_y $unit] - $bottom) / $band)}]
-        set x     [unit_x $unit]
-        lappend keyed [list $index [expr {$index % 2 ? -$x : $x}] $unit]
+    foreach item $items {
+        lassign $item x y units
+        set index [expr {int(($y - $bottom) / $band)}]
+        lappend keyed [list $index [expr {$index % 2 ? -$x : $x}] $units]
     }
     # lsort is stable, so x order holds within each band
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
-    return [lmap entry $keyed {lindex $entry 2}]
+    return [concat {*}[lmap entry $keyed {lindex $entry 2}]]
+}
+
+proc unit_item {unit} {
+    list [unit_x $unit] [unit_y $unit] [list $unit]
+}
+
+# Clock-aware order. The flops behind one clock gate share that gate's own
+# sub-tree, so they follow each other in the chain, in their own serpentine:
+# a shift path inside the group then sees only the skew below the gate, and
+# the skew between a gate's registers and the ungated ones (the tree's
+# separate branches, with the derate on each) only where the chain enters
+# and leaves the group. The group moves as one item at its centroid.
+# Registers on the clock port's own net are ordered one by one.
+proc clock_items {units row_height} {
+    set groups [dict create]
+    set items  {}
+    foreach unit $units {
+        set net [[[lindex $unit 0] findITerm CLK] getNet]
+        if {[llength [$net getBTerms]]} {
+            lappend items [unit_item $unit]
+        } else {
+            dict lappend groups [$net getName] $unit
+        }
+    }
+    dict for {name members} $groups {
+        set xs [lmap unit $members {unit_x $unit}]
+        set ys [lmap unit $members {unit_y $unit}]
+        set cx [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+        set cy [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        set ordered [serpentine_up [lmap unit $members {unit_item $unit}] $row_height]
+        lappend items [list $cx $cy $ordered]
+    }
+    return $items
 }
 
 # A chain climbs its strip's west half and comes back down the east half,
 # so that it starts and ends near the south edge, where the scan ports are
 proc order_strip {units row_height} {
     lassign [split_by_x $units 2] west east
-    concat [serpentine_up $west $row_height] [lreverse [serpentine_up $east $row_height]]
+    concat [serpentine_up [clock_items $west $row_height] $row_height] \
+           [lreverse [serpentine_up [clock_items $east $row_height] $row_height]]
 }
 
 # Moves synchronizers away from both ends of a chain

@@ -1,12 +1,15 @@
 # ----------------------------------------------------------------------------
-# check_clock_tree.tcl    insertion delay and skew per clock and corner
+# check_clock_tree.tcl    insertion delay, skew and slew per clock and corner
 # ----------------------------------------------------------------------------
 
 # openroad -no_init -exit -db DATABASE.odb scripts/check_clock_tree.tcl
 # (from the project root). Reads the flow's slow and fast corners and the
-# flow's SDC with propagated clocks, and estimates parasitics from placement.
-# Fails where a clock port still drives a register or clock gate, which is
-# the case before the clock tree, or where a register has no clock arrival.
+# flow's SDC with propagated clocks, at the slow, fast and typical corners,
+# with parasitics extracted on a routed database and estimated from
+# placement before routing. Fails where a clock port still drives a register
+# or clock gate, which is the case before the clock tree, where a register
+# has no clock arrival, or where a pin of the tree has a slew over 60 ps at
+# the typical corner.
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -21,8 +24,8 @@ set clocks {core_clk mgmt_clk}
 # ----------------------------------------------------------------------------
 
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+define_corners slow fast typ
+foreach {corner process} {slow SS fast FF typ TT} {
     foreach vt {LVT RVT SLVT} {
         foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
             read_liberty -corner $corner $libraries/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib.gz
@@ -37,7 +40,23 @@ foreach {corner process} {slow SS fast FF} {
 set clock_tree_built 1
 read_sdc constraints/hibiscus_oam.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics extracted from the wires where the database is routed, else
+# estimated from placement
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    puts "parasitics: extracted from the routed wires"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics: estimated from placement"
+}
 
 set failures 0
 proc fail {message} {
@@ -72,7 +91,7 @@ foreach clock $clocks {
 
 # Latency over every register clock pin, from report_clock_latency's
 # rise-to-rise section
-foreach corner {slow fast} {
+foreach corner {slow fast typ} {
     foreach clock $clocks {
         sta::redirect_string_begin
         report_clock_latency -clocks [get_clocks $clock] -scenes $corner -digits 1
@@ -85,6 +104,92 @@ foreach corner {slow fast} {
         }
         puts [format "latency: %-8s %-4s insertion %7.1f to %7.1f ps, skew %6.1f ps" \
             $clock $corner $earliest $latest $skew]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew at every pin of the tree
+# ----------------------------------------------------------------------------
+
+# The tree's pins are found from each clock port forward through buffers,
+# inverters and clock gates: their inputs and outputs, the clock gates' and
+# registers' clock pins, and the SRAMs' clock pins. The kit's clock slew
+# limit is 60 ps at the typical corner; slow and fast are reported.
+set clock_slew_limit 60.0
+set tree_pins {}
+set seen [dict create]
+foreach clock $clocks {
+    set queue [list [get_nets [[[$block findBTerm $clock] getNet] getName]]]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach pin [get_pins -of_objects $net] {
+            set name [get_full_name $pin]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            lappend tree_pins $pin
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set ref  [get_property $cell ref_name]
+            if {![regexp {^(BUF|HB|INV|CKINV|ICG)} $ref]} {
+                continue
+            }
+            if {[string match ICG* $ref] && [get_property $pin lib_pin_name] ne "CLK"} {
+                continue
+            }
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                set out_net [get_nets -quiet -of_objects $out]
+                if {$out_net ne ""} {
+                    lappend queue $out_net
+                }
+                if {![dict exists $seen [get_full_name $out]]} {
+                    dict set seen [get_full_name $out] 1
+                    lappend tree_pins $out
+                }
+            }
+        }
+    }
+}
+puts "slew: [llength $tree_pins] pins in the clock trees"
+if {[llength $tree_pins] < 100} {
+    fail "clock trees have only [llength $tree_pins] pins"
+}
+
+foreach corner {slow fast typ} {
+    set scenes [list [sta::find_scene $corner]]
+    set worst     0.0
+    set worst_pin ""
+    set over      0
+    foreach pin $tree_pins {
+        set slew 0.0
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} {
+                set text [$vertex slew_scenes_string $rf $scenes max 0 3]
+                if {![string is double -strict $text]} {
+                    fail "no $rf slew at [get_full_name $pin] at $corner: '$text'"
+                    continue
+                }
+                set slew [expr {max($slew, $text)}]
+            }
+        }
+        if {$slew > $worst} {
+            set worst     $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$corner eq "typ" && $slew > $clock_slew_limit} {
+            incr over
+            if {$over <= 10} {
+                puts [format "slew: %.1f ps at %s at typ" $slew [get_full_name $pin]]
+            }
+        }
+    }
+    puts [format "slew: %-4s worst %.1f ps at %s" $corner $worst $worst_pin]
+    if {$over} {
+        fail "$over clock tree pins over $clock_slew_limit ps at the typical corner"
     }
 }
 
