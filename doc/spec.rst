@@ -320,7 +320,10 @@ minimum lengths and the effect of each reset are given in ``interface.rst`` sect
 
 The design has full scan. Synthesis maps flops to ``DFFHQNx*``, and an odb script swaps each for an ``SDFHx*``
 of the same drive. Chains are built per clock domain, seven on ``core_clk`` and one on ``mgmt_clk``, and never
-start or end on a synchronizer's first stage. The SRAMs are not in chains. Clock gates are ``ICGx*`` cells
+start or end on a synchronizer's first stage. Each chain serves one strip of the core and is stitched by
+location after placement. The registers behind one clock gate follow each other in a chain, so that a shift
+path leaves the gate's own branch of the clock tree only at the group's two ends. The SRAMs are not in chains.
+Clock gates are ``ICGx*`` cells
 behind ``oam_clock_gate``, with the test enable on ``scan_en``. They gate wide registers that are rarely
 written: frontier queue storage, walk flags, configuration and the CCM input register.
 

@@ -1,0 +1,46 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# layout_picture.sh    PNG picture of a database for runs/
+# ----------------------------------------------------------------------------
+#
+# scripts/layout_picture.sh DATABASE.odb OUT.png [wires]
+#
+# Draws the whole die with macros, cells and rails, and with the signal
+# wires when the third argument is 'wires', in OpenROAD's viewer without a
+# display, at 0.75 um a pixel. The pictures in runs/ come from this script.
+
+set -euo pipefail
+db=$(realpath "$1")
+out=$(realpath -m "$2")
+wires=${3:-}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+routing=false
+if [ "$wires" = wires ]; then
+    routing=true
+fi
+
+cat > "$work/inner.tcl" <<INNER
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible $routing
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -resolution 0.75 $out
+INNER
+
+cat > "$work/shot.tcl" <<SHOT
+read_db $db
+gui::show "source $work/inner.tcl" false
+exit
+SHOT
+
+QT_QPA_PLATFORM=offscreen openroad -no_splash -exit "$work/shot.tcl"
+test -s "$out"
+echo "picture: $out"
