@@ -3827,6 +3827,31 @@ module hibiscus_oam_tb;
     end
     write_cfg(row_endpoint(31), rmep_entry(32'h0C00_0000, 13'd11, 3'd3, 3'd1, 10'(row_service(31)), 1'b1));
 
+    test_stage = "Row 12 under LCK service 4, rows 14 and 15 under AIS service 8 and LCK service 6";
+
+    // Entries of row 12 in the list of service 4 enable neither type, so that list sends no
+    // descriptor and never waits for room
+    for (int c = 0; c < 32; c++) begin
+      if (c != 5) begin
+        write_service(384 + c, service_entry(3'd2, 9'(64 + c), 8'd1, 1'b0, 3'd0, 1'b0));
+        write_child(4 * (64 + c), child_entry(10'(768 + c), 3'd3, 9'd0, 8'd0, 1'b1, 1'b1));
+      end
+      write_child(400 + c, child_entry(10'(384 + c), 3'd2, 9'(model_service[384 + c][11:3]),
+                                       8'(model_service[384 + c][19:12]), 1'b0, 1'b0));
+    end
+    for (int k = 0; k < 24; k++) begin
+      write_service(456 + k, service_entry(3'd2, 9'(140 + k), 8'd1, 1'b0, 3'd0, 1'b0));
+      write_child(4 * (140 + k), child_entry(10'(840 + k), 3'd3, 9'd0, 8'd0, 1'b1, 1'b1));
+      write_child(440 + k, child_entry(10'(456 + k), 3'd2, 9'(140 + k), 8'd1, 1'b1, 1'b1));
+    end
+    write_service(4, service_entry(3'd1, 9'd100, 8'd32, 1'b0, 3'd0, 1'b0));
+    write_service(6, service_entry(3'd1, 9'd116, 8'd8, 1'b0, 3'd0, 1'b0));
+    write_service(8, service_entry(3'd1, 9'd110, 8'd24, 1'b0, 3'd0, 1'b0));
+    write_leaf_list(116, 500, 8, 2, 1'b1, 1'b1);
+    write_cfg(1140, rmep_entry(32'h0C00_0000, 13'd11, 3'd3, 3'd1, 10'd8, 1'b1));
+    write_leaf_list(341, 488, 12, 1, 1'b1, 1'b0);
+    write_port_list(13, 341, 12);
+
     enable_block();
     wait_walks_idle("enable");
 
@@ -3888,6 +3913,42 @@ module hibiscus_oam_tb;
       set_ports('1);
       wait_walks_idle($sformatf("both types cleared at offset %0d", offset));
     end
+
+    test_stage = "LCK list of row 12 and AIS list back to back, both deferring at level 2";
+
+    // Roots 4 (LCK), 8 (AIS) and 6 (LCK) wait at level 1 in that order behind a stalled walk.
+    // Root 6 keeps the frontier select off the level 2 queue until the AIS list has begun, so the
+    // LCK deferrals of row 12 run without a gap into the first AIS deferral.
+    clear_first_counts();
+    desc_ready_mode = 0;
+    set_ports(~(64'd1 << 13));
+    core_wait(60);
+    lck_command(4, 1'b1);
+    ccm_send_now(wrong_level_ccm(1140));
+    wait_ccm_drained();
+    core_wait(100);
+    lck_command(6, 1'b1);
+    core_wait(60);
+    desc_ready_mode = 1;
+    wait_walks_idle("row 12 LCK list then AIS list");
+
+    roots    = '0;
+    roots[4] = 1'b1;
+    roots[6] = 1'b1;
+    check_first_counts(WALK_LCK, walk_reach(WALK_LCK, '0, roots), "LCK list of row 12");
+    check_flags(WALK_LCK, walk_reach(WALK_LCK, '0, roots), "LCK list of row 12");
+    roots    = '0;
+    roots[8] = 1'b1;
+    check_first_counts(WALK_AIS, walk_reach(WALK_AIS, 64'd1 << 13, roots), "AIS list behind row 12");
+    check_flags(WALK_AIS, walk_reach(WALK_AIS, 64'd1 << 13, roots), "AIS list behind row 12");
+
+    lck_command(4, 1'b0);
+    lck_command(6, 1'b0);
+    restart_endpoint(1140);
+    set_ports('1);
+    wait_walks_idle("row 12 LCK list and AIS list cleared");
+    check_flags(WALK_AIS, '0, "row 12 LCK list and AIS list cleared");
+    check_flags(WALK_LCK, '0, "row 12 LCK list and AIS list cleared");
 
     test_stage = "Active flags: service 997 held failed, services of other rows fail and recover";
     clear_first_counts();
