@@ -58,7 +58,8 @@ gds:
 # ----------------------------------------------------------------------------
 
 # Every check in both modes at all corners on the routed result, then the
-# project's own checks on it. Each runs even if an earlier one fails.
+# project's own checks on it, the clock tree on sign-off's parasitics of each
+# corner. Each runs even if an earlier one fails.
 RESULTS    = build/flow/results/asap7/hibiscus_oam/base
 OWN_CHECKS = check_vt_mix check_utilization check_clock_tree
 
@@ -66,7 +67,8 @@ signoff: gds
 	status=0; \
 	$(SIGNOFF) -j 6 --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  openroad -no_init -exit -threads $(CORES) -db $(RESULTS)/6_final.odb scripts/$$check.tcl || status=1; \
+	  SPEF_DIR=build/signoff/full/parasitics \
+	    openroad -no_init -exit -threads $(CORES) -db $(RESULTS)/6_final.odb scripts/$$check.tcl || status=1; \
 	done; \
 	tclsh scripts/check_scan_shift.tcl $(RESULTS)/6_final.v $(RESULTS)/scan_chains.tsv build/signoff/scan_shift || status=1; \
 	exit $$status

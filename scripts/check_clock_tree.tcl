@@ -41,8 +41,10 @@ set clock_tree_built 1
 read_sdc constraints/hibiscus_oam.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Parasitics extracted from the wires where the database is routed, else
-# estimated from placement
+# Parasitics: with SPEF_DIR set, its SS.spef, FF.spef and TT.spef for the
+# slow, fast and typical corners (as a sign-off run writes them); else
+# extracted from the wires where the database is routed, else estimated from
+# placement
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -50,7 +52,17 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+if {[info exists ::env(SPEF_DIR)]} {
+    foreach {corner file} {slow SS fast FF typ TT} {
+        set spef [file join $::env(SPEF_DIR) $file.spef]
+        if {![file exists $spef]} {
+            puts "CLOCK TREE FAIL: $spef is missing"
+            exit 1
+        }
+        read_spef -corner $corner $spef
+    }
+    puts "parasitics: read from $::env(SPEF_DIR)"
+} elseif {$routed} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     puts "parasitics: extracted from the routed wires"
 } else {
@@ -116,7 +128,8 @@ foreach corner {slow fast typ} {
 # registers' clock pins, and the SRAMs' clock pins. The kit's clock slew
 # limit is 60 ps at the typical corner; slow and fast are reported.
 set clock_slew_limit 60.0
-set tree_pins {}
+set tree_pins    {}
+set open_outputs 0
 set seen [dict create]
 foreach clock $clocks {
     set queue [list [get_nets [[[$block findBTerm $clock] getNet] getName]]]
@@ -143,8 +156,10 @@ foreach clock $clocks {
             }
             foreach out [get_pins -of_objects $cell -filter "direction == output"] {
                 set out_net [get_nets -quiet -of_objects $out]
-                if {$out_net ne ""} {
+                if {$out_net ne "" && $out_net ne "NULL"} {
                     lappend queue $out_net
+                } else {
+                    incr open_outputs
                 }
                 if {![dict exists $seen [get_full_name $out]]} {
                     dict set seen [get_full_name $out] 1
@@ -154,7 +169,7 @@ foreach clock $clocks {
         }
     }
 }
-puts "slew: [llength $tree_pins] pins in the clock trees"
+puts "slew: [llength $tree_pins] pins in the clock trees, $open_outputs unconnected outputs in them (the tree builder's dummy loads)"
 if {[llength $tree_pins] < 100} {
     fail "clock trees have only [llength $tree_pins] pins"
 }

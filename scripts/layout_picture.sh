@@ -5,8 +5,8 @@
 #
 # scripts/layout_picture.sh DATABASE.odb OUT.png [wires]
 #
-# Draws the whole die with macros, cells and rails, and with the signal
-# wires when the third argument is 'wires', in OpenROAD's viewer without a
+# Draws the whole die with macros, cells and rails, and with the signal and
+# clock wires on M4 and above when the third argument is 'wires', in OpenROAD's viewer without a
 # display, at 0.75 um a pixel. The pictures in runs/ come from this script.
 
 set -euo pipefail
@@ -28,6 +28,14 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible $routing
+gui::set_display_controls "Nets/*" visible $routing
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+if {$routing} {
+    foreach layer {M1 V1 M2 V2 M3} {
+        gui::set_display_controls "Layers/\$layer" visible false
+    }
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
