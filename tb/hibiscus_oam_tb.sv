@@ -305,6 +305,10 @@ module hibiscus_oam_tb;
   int           trace_index         = 0;
   int           trace_errors        = 0;
 
+  // Cleared while random inputs drive a block that has never been reset: its
+  // descriptors then carry whatever state the flops started in
+  bit           outputs_judged      = 1'b1;
+
   always @(negedge core_clk) begin
     core_step();
   end
@@ -313,7 +317,7 @@ module hibiscus_oam_tb;
     if (ccm_transfer_armed) begin
       ccm_accept();
     end
-    if (desc_transfer_armed) begin
+    if (desc_transfer_armed && outputs_judged) begin
       desc_receive(desc_armed_data, core_cycle);
     end
 
@@ -3517,6 +3521,7 @@ module hibiscus_oam_tb;
     watchdog_ns = 5.0e5;
 
     test_stage = "Random start: no reset, random inputs, outputs not judged";
+    outputs_judged = 1'b0;
     core_rst_n = 1'b1;
     mgmt_rst_n = 1'b1;
     for (int i = 0; i < 60; i++) begin
@@ -3535,6 +3540,7 @@ module hibiscus_oam_tb;
     reg_req     = 1'b0;
     reg_we      = 1'b0;
     start_block();
+    outputs_judged = 1'b1;
 
     setup_reset_traffic();
     set_ports(~(64'd1 << 7));
