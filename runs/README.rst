@@ -11,15 +11,21 @@ that each reached. Slack is at the slow corner with the flow's SDC, and hold is 
 fast corners, not judged before the clock tree. Overflow is global placement's estimate, or the global
 route's result where one was run. DRC counts the detailed router's markers. Macros add 14,045 um2 to
 each area, and each record names the commit that its figures come from. Figures after the tree rest on
-the SRAMs' typical-only model, with the SDC's doubled derate on it, and are estimates.
+the SRAMs' typical-only model, with the SDC's doubled derate on it, and are estimates. The figures of
+``cts_03`` are those after the tree's repair, since its global route was stopped in repair. Those of
+``route_02`` are the flow's at global route, after repair, and those of ``signoff_02`` are sign-off's on the
+routed database of ``route_02``, with its own extraction.
 
-========  ====================  ========  ==========  ======  ================  ======  ==========
-Run       Stage                 WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
-========  ====================  ========  ==========  ======  ================  ======  ==========
-place_01  placement             0.0       0.0         n/a     about 450         n/a     14,589
-place_02  placement             +0.4      0.0         n/a     none after GRT    n/a     14,060
-place_03  placement             +1.2      0.0         n/a     about 900         n/a     13,957
-cts_01    clock tree, stopped   -421.2    -489,847    -131.3  n/a               n/a     n/a
-cts_02    global route          -74.5     -1,103.9    -146.0  none              n/a     15,735
-route_01  detailed, not ended   n/a       n/a         n/a     none              62,355  15,735
-========  ====================  ========  ==========  ======  ================  ======  ==========
+==========  ======================  ========  ==========  ======  ================  ======  ==========
+Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
+==========  ======================  ========  ==========  ======  ================  ======  ==========
+place_01    placement               0.0       0.0         n/a     about 450         n/a     14,589
+place_02    placement               +0.4      0.0         n/a     none after GRT    n/a     14,060
+place_03    placement               +1.2      0.0         n/a     about 900         n/a     13,957
+cts_01      clock tree, stopped     -421.2    -489,847    -131.3  n/a               n/a     n/a
+cts_02      global route            -74.5     -1,103.9    -146.0  none              n/a     15,735
+route_01    detailed, not ended     n/a       n/a         n/a     none              62,355  15,735
+cts_03      global route, stopped   +11.1     0.0         -3.1    107               n/a     n/a
+route_02    GDS                     -28.5     -83.7       -38.0   none              2       15,757
+signoff_02  sign-off of route_02    -198.5    -5,162.0    -36.3   none              2       15,757
+==========  ======================  ========  ==========  ======  ================  ======  ==========
