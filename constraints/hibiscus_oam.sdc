@@ -177,17 +177,3 @@ if {$sdc_mode eq "func"} {
     # The first stage samples a reset edge at any time, so no hold relation exists
     set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 }
-
-if {$sdc_mode eq "shift"} {
-    # Test mode bypasses only the own side's synchronizer. The register
-    # port's synchronizer of the other side's reset (u_reg_cdc) still samples
-    # the port asynchronously, so that path keeps func's bound of one core
-    # cycle, counted after the scan input delay that the ports carry here.
-    set other_side_sync [get_pins -quiet {u_reg_cdc.u_core_reset_sync.meta*/D u_reg_cdc.u_mgmt_reset_sync.meta*/D}]
-    if {[llength $other_side_sync] != 2} {
-        error "sdc: expected the two reset synchronizer first stages of u_reg_cdc, found [llength $other_side_sync]"
-    }
-    set_max_delay [expr {$reset_delay + $crossing_bound}] -ignore_clock_latency \
-        -from [get_ports {core_rst_n mgmt_rst_n}] -to $other_side_sync
-    set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}] -to $other_side_sync
-}
