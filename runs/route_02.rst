@@ -163,7 +163,7 @@ The changes below are in order of weight:
   after global route sees the slew and delay that sign-off sees.
 * The free registers' branch of the tree gets a delay at its root that matches the gated branches, and each
   SRAM clock pin a leaf of its own near the macro.
-* The shift SDC bounds the reset ports as func does.
+* The shift SDC bounds the reset ports' paths into ``u_reg_cdc`` within the 1.25 ns limit (``signoff_02``).
 * The VSS feed points come nearer the south and north edges.
 * The two M4 markers are cleared by a scripted ECO on the routed database, or by a wider pin channel between
   the mirrored ``rmep_state`` pairs.

@@ -111,7 +111,8 @@ a leaf of its own.
 
 **Shift mode resets.** The shift SDC gives ``core_rst_n`` and ``mgmt_rst_n`` the scan ports' 4 ns input
 delay, and their paths into the other side's reset synchronizer (``u_reg_cdc``) fall under the 1.25 ns
-crossing bound between the clocks. The SDC's shift mode needs the func mode's bound from the reset ports.
+crossing bound between the clocks. Those two paths need a bound in shift mode that stays within the
+specification's 1.25 ns limit on ``set_max_delay``, such as a reset input delay of their own.
 
 **IR drop.** VSS is fed at 18 points, on y = 50, 100 and 150 um only. The worst drop lies in the bottom row at
 the south-east corner. The bump pattern of ``flow/bumps.tcl`` needs VSS points nearer both long edges.
@@ -169,4 +170,7 @@ Two partial runs on the same database, from a clone with later files, stand besi
 
 * ``gatesim_fix`` (bench and gatesim, commit ``3d3305e``'s bench): ``PASS  gatesim 24 of 24 items passed``
   and ``PASS  bench 16 of 16 items passed``.
-* ``sdc_fix`` (timing checks with the shift mode's reset bound of section 3), given below.
+* ``sdc_fix`` (``slack``, ``sdc``, ``exceptions``, ``constrained`` and ``clocks``) with a trial shift SDC that
+  bounded the two reset paths at 5.25 ns, the 1.25 ns crossing bound counted after the 4 ns input delay.
+  Shift setup then read -176.9 ps at SS on ``core_rst_n`` alone and passed at TT and FF, but the ``sdc`` check
+  failed (``limits/shift: set_max_delay: 5.25 (at most 1.25)``). The trial SDC was withdrawn.
