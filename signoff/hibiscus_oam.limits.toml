@@ -118,3 +118,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_walk_per_kcycle"
 min    = 1000
+
+# Die outline fixed at RTL freeze: 1.6:1, long side west to east, 52%
+# starting utilization after the scan swap (296.62 x 185.49 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 55021
