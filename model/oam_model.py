@@ -745,6 +745,10 @@ class Model:
                 self.rebuild_request[kind] = False
                 self.rebuild_running[kind] = True
                 self.visited[kind].clear()
+                # Roots emptied, since the active flags cover them
+                for queue in self.root_queues[kind]:
+                    self.dropped_roots += [(kind, root[1]) for root in queue]
+                    queue.clear()
                 active = self.ais_active if kind == AIS else self.lck_active
                 self.expand_pending[kind] |= active
                 if kind == AIS:
