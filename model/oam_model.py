@@ -22,6 +22,9 @@ TRANSMIT_UNITS     = 8
 TICKS_PER_UNIT     = {1: 1, 2: 3, 3: 30, 4: 300, 5: 3000, 6: 18000, 7: 180000}
 AIS_PERIOD_CODES   = (4, 6)
 
+# Revisions
+REVISIONS          = ("base", "eco")
+
 # Descriptor and walk types
 CCM                = 1
 AIS                = 2
@@ -257,16 +260,19 @@ class Model:
 
     frontier_depth sets FRONTIER_DEPTH. count_changes_per_sweep limits the count events that
     one scanner sweep may send (None for no limit), to model a defect event queue without room.
-    lck_priority selects the walk order of the revision that serves LCK roots before AIS roots
-    of the same level.
+    revision is "base", which takes the older of a level's AIS and LCK root heads, or "eco",
+    which takes an LCK root ahead of every AIS root of its level and keeps lck_pending, the
+    LCK-pending flag of each level.
     """
 
-    def __init__(self, frontier_depth=16, count_changes_per_sweep=None, lck_priority=False):
+    def __init__(self, frontier_depth=16, count_changes_per_sweep=None, revision="base"):
         if not 8 <= frontier_depth <= 24:
             raise ValueError("FRONTIER_DEPTH must lie in 8..24")
+        if revision not in REVISIONS:
+            raise ValueError("revision must be one of " + ", ".join(REVISIONS))
         self.frontier_depth          = frontier_depth
         self.count_changes_per_sweep = count_changes_per_sweep
-        self.lck_priority            = lck_priority
+        self.revision                = revision
         self.port_up                 = (1 << PORTS) - 1
         self.desc_ready              = True
         self.reset()
@@ -300,6 +306,7 @@ class Model:
         self.port_pending     = set()
         self.root_queues      = {kind: [deque() for _ in range(LEVELS)] for kind in WALK_TYPES}
         self.root_arrivals    = 0
+        self.lck_pending      = [False] * LEVELS if self.revision == "eco" else None
         self.frontier         = [deque() for _ in range(LEVELS)]
         self.expand_pending   = {kind: set() for kind in WALK_TYPES}
         self.visited          = {kind: set() for kind in WALK_TYPES}
@@ -713,6 +720,8 @@ class Model:
 
         queue.append((self.root_arrivals, service, fields["first"], fields["count"]))
         self.root_arrivals += 1
+        if kind == LCK and self.revision == "eco":
+            self.lck_pending[fields["level"]] = True
 
     def _held(self, kind):
         return self.rebuild_request[kind] or self.rebuild_running[kind]
@@ -749,6 +758,8 @@ class Model:
                 for queue in self.root_queues[kind]:
                     self.dropped_roots += [(kind, root[1]) for root in queue]
                     queue.clear()
+                if kind == LCK and self.revision == "eco":
+                    self.lck_pending = [False] * LEVELS
                 active = self.ais_active if kind == AIS else self.lck_active
                 self.expand_pending[kind] |= active
                 if kind == AIS:
@@ -789,11 +800,13 @@ class Model:
                      if self.root_queues[kind][level] and not self._held(kind)]
             if not heads:
                 continue
-            if self.lck_priority and any(kind == LCK for _, kind in heads):
+            if self.revision == "eco" and self.lck_pending[level] and not self._held(LCK):
                 kind = LCK
             else:
                 kind = min(heads)[1]
             _, service, first, count = self.root_queues[kind][level].popleft()
+            if kind == LCK and self.revision == "eco" and not self.root_queues[LCK][level]:
+                self.lck_pending[level] = False
             active = self.ais_active if kind == AIS else self.lck_active
             if service not in active:
                 self.dropped_roots.append((kind, service))

@@ -8,12 +8,12 @@ import pytest
 
 from oam_model import (
     AIS, CCM, LCK, LOC, RDI, MISMATCH, UNEXP_MEP, UNEXP_LEVEL, UNEXP_PERIOD,
-    ENDPOINTS, ID_VALUE, MEM_CHILD_LIST, MEM_RMEP_CFG, MEM_RMEP_STATE, MEM_SVC_TAB,
+    ENDPOINTS, ID_VALUE, LEVELS, MEM_CHILD_LIST, MEM_RMEP_CFG, MEM_RMEP_STATE, MEM_SVC_TAB,
     REG_AIS_ON, REG_CCM_ACCEPT, REG_CCM_DISCARD, REG_CTRL, REG_EVENT, REG_ID, REG_IRQ_MASK,
     REG_IRQ_STATUS, REG_LCK_CMD, REG_LCK_ON, REG_MEM_CTRL, REG_MEM_DATA0, REG_MEM_DATA1,
     REG_PORT_LIST, REG_PORT_STATUS0, REG_PORT_STATUS1, REG_STATUS, REG_TICKS,
     IRQ_CLEAR_DONE, IRQ_ENDPOINT_DEFECT, IRQ_ENDPOINT_RECOVER, IRQ_EVENT_OVERFLOW,
-    IRQ_ROOT_OVERFLOW, IRQ_SERVICE_FAIL, IRQ_SERVICE_RECOVER,
+    IRQ_ROOT_OVERFLOW, IRQ_SERVICE_FAIL, IRQ_SERVICE_RECOVER, REVISIONS,
     Descriptor, Model, ccm_record, cfg_entry, cfg_fields, child_entry, field,
     port_list_value, state_timer, svc_entry, svc_fields,
 )
@@ -657,19 +657,218 @@ def test_reset_in_mid_traffic_r7():
     assert result.descriptors[0].sequence == 0
 
 
-@pytest.mark.parametrize("lck_priority", [False, True])
-def test_root_order_within_level_r8(lck_priority):
-    model = Model(lck_priority=lck_priority)
+@pytest.mark.parametrize("revision", REVISIONS)
+@pytest.mark.parametrize("ais_first", [True, False])
+def test_root_order_within_level_r8(revision, ais_first):
+    model = Model(revision=revision)
     build(model, {1: (3, [11]), 2: (3, [12]), 11: (4, []), 12: (4, [])})
     add_endpoint(model, 0, service=1)
     enable(model)
-    bad_level_ccm(model, 0)
-    lck(model, 2, True)
-    result = model.run_walks()
-    if lck_priority:
-        assert result.issued == [(LCK, 12), (AIS, 11)]
+    if ais_first:
+        bad_level_ccm(model, 0)
+        lck(model, 2, True)
     else:
-        assert result.issued == [(AIS, 11), (LCK, 12)]
+        lck(model, 2, True)
+        bad_level_ccm(model, 0)
+    result = model.run_walks()
+
+    # base: arrival order; eco: LCK first in either order
+    if revision == "eco" or not ais_first:
+        expected = [(LCK, 12), (AIS, 11)]
+    else:
+        expected = [(AIS, 11), (LCK, 12)]
+    assert result.issued == expected
+    assert [(d.type, d.service) for d in result.descriptors] == expected
+
+
+def test_revision_names():
+    assert Model().revision == "base"
+    assert Model().lck_pending is None
+    assert Model(revision="eco").lck_pending == [False] * LEVELS
+    with pytest.raises(ValueError):
+        Model(revision="b")
+
+
+def test_lck_pending_set_by_entry_cleared_by_last_pop_eco():
+    model = Model(revision="eco")
+    build(model, {2: (3, [12]), 3: (3, [13]), 12: (4, []), 13: (4, [])})
+    enable(model)
+
+    lck(model, 2, True)
+    assert model.lck_pending == [level == 3 for level in range(LEVELS)]
+    lck(model, 3, True)
+
+    # the first pop leaves one root, the second empties the queue
+    model.run_walks(max_steps=1)
+    assert model.lck_pending[3]
+    assert len(model.root_queues[LCK][3]) == 1
+    model.run_walks(max_steps=1)
+    assert not model.lck_pending[3]
+    assert not model.root_queues[LCK][3]
+    assert model.issued[-2:] == [(LCK, 12), (LCK, 13)]
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_full_lck_queue_behind_older_ais_root_r8(revision):
+    model = Model(revision=revision)
+    services = {1: (3, [11]), 11: (4, [])}
+    for index in range(4):
+        services[2 + index] = (3, [12 + index])
+        services[12 + index] = (4, [])
+    build(model, services)
+    add_endpoint(model, 0, service=1)
+    enable(model)
+
+    bad_level_ccm(model, 0)
+    for index in range(4):
+        lck(model, 2 + index, True)
+    assert len(model.root_queues[LCK][3]) == 4
+    assert not model.read_reg(REG_IRQ_STATUS) & (1 << IRQ_ROOT_OVERFLOW)
+
+    lck_walks = [(LCK, 12 + index) for index in range(4)]
+    if revision == "eco":
+        for pops in range(1, 5):
+            model.run_walks(max_steps=1)
+            assert model.lck_pending[3] == (pops < 4)
+        assert model.issued[-4:] == lck_walks
+        result = model.run_walks()
+        assert result.issued == [(AIS, 11)]
+    else:
+        result = model.run_walks()
+        assert result.issued == [(AIS, 11)] + lck_walks
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_lck_root_overflow_rebuild_empties_queue_r8(revision):
+    model = Model(revision=revision)
+    services = {1: (3, [11]), 11: (4, [])}
+    for index in range(5):
+        services[2 + index] = (3, [12 + index])
+        services[12 + index] = (4, [])
+    build(model, services)
+    add_endpoint(model, 0, service=1)
+    enable(model)
+
+    bad_level_ccm(model, 0)
+    for index in range(5):
+        lck(model, 2 + index, True)
+    assert model.read_reg(REG_IRQ_STATUS) & (1 << IRQ_ROOT_OVERFLOW)
+    assert model.read_reg(REG_STATUS) & (1 << 5)
+    assert len(model.root_queues[LCK][3]) == 4
+    if revision == "eco":
+        assert model.lck_pending[3]
+
+    # the rebuild starts at once, with no LCK work to drain, and empties the queue
+    model.run_walks(max_steps=1)
+    assert not model.root_queues[LCK][3]
+    if revision == "eco":
+        assert not model.lck_pending[3]
+    assert [root for root in model.dropped_roots if root[0] == LCK] == [(LCK, 2 + index) for index in range(4)]
+
+    model.run_walks()
+    assert flags(model, LCK) == {12 + index for index in range(5)}
+    assert flags(model, AIS) == {11}
+    assert model.read_reg(REG_STATUS) & 0x3C == 0
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_held_lck_roots_do_not_hold_back_ais_r8(revision):
+    # An LCK clear during an LCK walk holds the LCK roots until the walk drains
+    model = Model(revision=revision)
+    build(model, {
+        1: (3, [11]), 2: (3, [12]), 11: (4, []), 12: (4, []),
+        5: (0, [6]), 6: (6, [7]), 7: (7, []),
+    })
+    add_endpoint(model, 0, service=1)
+    enable(model)
+
+    lck(model, 5, True)
+    model.run_walks(max_steps=1)
+    assert model.issued == [(LCK, 6)]
+
+    lck(model, 2, True)
+    bad_level_ccm(model, 0)
+    lck(model, 5, False)
+    model.run_walks(max_steps=1)
+    assert model.issued[-1] == (AIS, 11)
+    assert model.rebuild_request[LCK]
+    if revision == "eco":
+        assert model.lck_pending[3]
+
+    result = model.run_walks()
+    assert result.issued == [(LCK, 7), (LCK, 12)]
+    assert (LCK, 2) in model.dropped_roots
+    if revision == "eco":
+        assert not any(model.lck_pending)
+    assert flags(model, LCK) == {12}
+    assert flags(model, AIS) == {11}
+
+
+def test_reset_during_walk_clears_lck_pending_eco():
+    def set_up(model):
+        build(model, {1: (3, [11]), 2: (3, [12]), 3: (3, [13]), 11: (4, []), 12: (4, []), 13: (4, [])})
+        add_endpoint(model, 0, service=1)
+        enable(model)
+        bad_level_ccm(model, 0)
+        lck(model, 2, True)
+        lck(model, 3, True)
+
+    model = Model(revision="eco")
+    set_up(model)
+    model.run_walks(max_steps=1)
+    assert model.issued == [(LCK, 12)]
+    assert model.lck_pending[3]
+
+    model.reset()
+    assert model.lck_pending == [False] * LEVELS
+    assert not any(model.root_queues[LCK])
+    assert flags(model, LCK) == set()
+
+    set_up(model)
+    model.write_reg(REG_STATUS, 0x2)
+    result = model.run_walks()
+    assert result.issued == [(LCK, 12), (LCK, 13), (AIS, 11)]
+    assert not any(model.lck_pending)
+
+
+@pytest.mark.parametrize("seed", range(6))
+def test_lck_pending_matches_lck_queue_random_r8(seed):
+    generator = random.Random(seed)
+    roots = list(range(16))
+    services = {root: (1 + root % 4, [100 + 2 * root, 101 + 2 * root]) for root in roots}
+    services.update({100 + client: (6, []) for client in range(32)})
+    models = [Model(revision=revision) for revision in REVISIONS]
+    for model in models:
+        build(model, services)
+        for root in roots:
+            add_endpoint(model, root, service=root)
+        enable(model)
+
+    for _ in range(300):
+        choice = generator.randrange(5)
+        root = generator.choice(roots)
+        steps = generator.randrange(4)
+        for model in models:
+            if choice == 0:
+                bad_level_ccm(model, root)
+            elif choice == 1:
+                model.write_mem(MEM_RMEP_CFG, root, model.cfg[root] ^ (1 << 62))
+            elif choice == 2:
+                lck(model, root, True)
+            elif choice == 3:
+                lck(model, root, False)
+            else:
+                model.run_walks(max_steps=steps)
+        eco = models[1]
+        assert eco.lck_pending == [bool(queue) for queue in eco.root_queues[LCK]]
+
+    for model in models:
+        model.run_walks()
+    for model in models:
+        for kind, active in ((AIS, model.ais_active), (LCK, model.lck_active)):
+            assert flags(model, kind) == {client for root in active for client in services[root][1]}
+    assert flags(models[0], LCK) == flags(models[1], LCK)
+    assert flags(models[0], AIS) == flags(models[1], AIS)
 
 
 def test_all_ports_down_in_one_cycle_r9():
@@ -729,8 +928,9 @@ def test_walk_order_across_levels_r13():
     assert result.issued == [(AIS, s) for s in (1, 2, 3, 4, 5)]
 
 
-def test_frontier_before_roots_and_lowest_level_first():
-    model = Model()
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_frontier_before_roots_and_lowest_level_first(revision):
+    model = Model(revision=revision)
     services = {
         1: (2, [2]), 2: (2, [3]), 3: (5, []),
         9: (2, [10]), 10: (6, []),
