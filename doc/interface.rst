@@ -54,6 +54,11 @@ Scan chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``mgmt_clk``. In f
 and ``test_mode`` must be held at 0. In the RTL ``scan_out`` is driven low and ``scan_in`` is unused; the
 chains are stitched in the layout.
 
+In shift (``scan_en`` and ``test_mode`` at 1) ``core_rst_n`` and ``mgmt_rst_n`` must be held high. They must
+be high at least 10 ns (one shift cycle) before ``scan_en`` rises and stay high until at least 10 ns after
+``scan_en`` falls. In test mode the reset pins bypass their synchronizers, and the shift timing takes them as
+static.
+
 3. Resets
 =========
 

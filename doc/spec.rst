@@ -330,6 +330,15 @@ written: frontier queue storage, walk flags, configuration and the CCM input reg
 The modes are ``func`` (``scan_en`` and ``test_mode`` held at 0) and ``shift`` (both clocks at 10 ns,
 ``scan_en`` and ``test_mode`` at 1). Capture runs at ``func`` timing.
 
+Both reset inputs are held high during shift. The tester sets ``core_rst_n`` and ``mgmt_rst_n`` high at least
+one shift cycle (10 ns) before ``scan_en`` rises and keeps them high until at least one shift cycle after
+``scan_en`` falls. In test mode each reset pin drives its own domain and the other side's synchronizer in
+``u_reg_cdc`` directly, and this margin keeps every reset edge a full shift cycle away from the capture cycles
+on either side of a shift. The ``shift`` constraints set both resets to 1, so no reset path is timed in that
+mode, which is correct because the resets are static there. No other path is lost. The functional inputs of
+the four synchronizer first stages, which see only the reset pins in test mode, are the only endpoints that
+leave the check, and their scan inputs stay timed.
+
 11. Floorplan
 =============
 
