@@ -272,6 +272,19 @@ of this selection and not a strict level-by-level order. The walk rate is one se
 frontier queue of each level has room. A child that finds the queue of its level full is still issued, and
 its own clients are visited later.
 
+In the ECO revision (B stepping), an LCK root goes before every AIS root of its level, whatever their order
+of arrival, unless LCK roots are held by an LCK rebuild. Services already reached by a walk still come before
+new roots, and roots of one type keep their order of arrival. An LCK root counts as waiting from the cycle
+after it enters its root queue until the walker takes it, and the level's LCK-pending flag is set and cleared
+at exactly those edges (block specification, section 7.7).
+
+The change is seen only in the order of first descriptors. When an AIS root and an LCK root of one level both
+wait as the walker serves that level, and the AIS root arrived first, the first descriptors of the LCK walk's
+clients come before those of the AIS walk's clients. A root waits only while the walker serves a pending
+port, a lower level or a walk already started at its level, or reads a list, so roots raised while the walker
+is idle start in the same order in both revisions. The services issued, the walk flags, the interrupts and the
+registers are the same in both revisions, and ``ID`` does not tell them apart.
+
 6.3 Periodic transmission
 -------------------------
 
@@ -492,6 +505,9 @@ Register write of a child list during a walk           The walk reads the old or
 A port falling and rising again before its walk        The root is dropped when taken; no client gets AIS from it.
 Two walks of one type reaching one service             The service is issued once.
 AIS and LCK walks reaching one service                 The service is issued once for each type.
+An AIS root and an LCK root of one level waiting       Base revision: the older root's walk starts first. ECO
+together when the walker serves that level             revision: the LCK root's walk starts first, unless LCK roots
+                                                       are held by an LCK rebuild.
 ``EVENT`` read in the cycle a record arrives            Both take effect; the new record is kept.
 W1C of an ``IRQ_STATUS`` bit in the cycle its cause    The bit stays set.
 sets it

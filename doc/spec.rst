@@ -198,6 +198,8 @@ A frontier entry holds the type, the first child word and the count of a service
 visited. The count is known when the entry is made, so W1 fetches exactly the words of each list, one after
 another, and W4 passes from one list to the next without an idle cycle.
 
+In the ECO revision, W0 takes the level's LCK root head ahead of its AIS root head, as section 7.7 describes.
+
 7.2 Loops
 ---------
 
@@ -269,6 +271,37 @@ Edge   Event
 7      W5 issue, first descriptor presented
 8      descriptor register loaded, ``desc_valid`` high
 =====  ====================================================
+
+7.7 ECO revision
+----------------
+
+The ECO revision (B stepping) changes the order of roots within a level. At the level that W0 serves, with
+the frontier queue of that level empty, W0 takes the LCK root head when the level's LCK-pending flag is set
+and LCK roots are not held by a rebuild, and otherwise the AIS root head. The base revision takes the older of
+the two heads. LCK roots held by an LCK rebuild do not hold back the AIS roots of their level. Roots of one
+type keep their order of arrival in both revisions, and frontier entries still go before the roots of their
+level.
+
+Each level has one LCK-pending flag (``lck_pending[7:0]`` in ``oam_walk_roots``, reset to 0). The flag of
+level L takes its new value at the ``core_clk`` edge that ends cycle n, as given in the table below in order
+of priority.
+
+=========================================================================  ===================
+Condition in cycle n                                                       Flag from cycle n+1
+=========================================================================  ===================
+Synchronized core reset low                                                0
+The LCK rebuild starts, which empties the LCK root queues                  0
+An LCK root of level L arrives (``root_valid``, type LCK, block enabled)   1
+W0 pops the LCK root queue of level L while it holds exactly one root      0
+Otherwise                                                                  unchanged
+=========================================================================  ===================
+
+The root is written into its queue at the edge that sets the flag, so the flag equals the nonempty state of
+the level's LCK root queue in every cycle, and W0 sees a root and its flag in the same cycle. The select then
+reads ``pick_ais = ais_ok & ~(lck_pending & ~held[1])`` in place of the base's arrival order term, and the
+rest of the walker is the same in both revisions. The cases, the cost and the verification of the change are
+given in ``eco/CHANGE.rst``. The model's replay of the sustained workload never holds an AIS root and an LCK
+root at one level together, so both revisions produce the recorded workload trace.
 
 8. Descriptor builder
 =====================
