@@ -274,9 +274,9 @@ its own clients are visited later.
 
 In the ECO revision (B stepping), an LCK root goes before every AIS root of its level, whatever their order
 of arrival, unless LCK roots are held by an LCK rebuild. Services already reached by a walk still come before
-new roots, and roots of one type keep their order of arrival. An LCK root counts as waiting from the cycle
-after it enters its root queue until the walker takes it, and the level's LCK-pending flag is set and cleared
-at exactly those edges (block specification, section 7.7).
+new roots, and roots of one type keep their order of arrival. An LCK root waits from the cycle after it
+enters its root queue until the walker takes it or an LCK rebuild empties the queue. The level's LCK-pending
+flag is set in exactly the cycles in which an LCK root of the level waits (block specification, section 7.7).
 
 The change is seen only in the order of first descriptors. When an AIS root and an LCK root of one level both
 wait as the walker serves that level, and the AIS root arrived first, the first descriptors of the LCK walk's
