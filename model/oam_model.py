@@ -857,7 +857,8 @@ class Model:
         """Run the walker until it is idle, or for max_steps W0 selections.
 
         The W0 rule is kept: a pending port (lowest first), then the lowest level with work, its
-        frontier queue before its roots, the older root first. A push is seen by the next
+        frontier queue before its roots, the older root first (in the ECO revision an LCK root
+        that is not held). A push is seen by the next
         selection, whereas the pipeline sees it up to six cycles later, so the order across
         levels, the children whose expansion is deferred and the order of deferred expansions
         depend on timing. Compare the sets of issued services and flags with the RTL, and the
