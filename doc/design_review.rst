@@ -73,3 +73,134 @@ S4    serious   One defect timer for four timed defects:    Each timed defect ha
 S5    serious   Clients of a port already down at enable    The change of ``CTRL.enable`` from 0 to 1   ``reset_core``: clients of a port already
                 get no AIS.                                 requests a rebuild of both types.           down at enable get AIS
 ====  ========  ==========================================  ==========================================  ==========================================
+
+3. ECO revision
+===============
+
+The functional ECO of the B stepping, which starts a waiting LCK walk before every waiting AIS walk of its level
+and adds one LCK-pending flag per level on the frontier select path, was reviewed from the requirements, the
+block specification, the interface specification and the change description alone. The cases were worked
+through these documents cycle by cycle: an AIS and an LCK root of one level in each order, with and without
+frontier entries, a full and an overflowing LCK queue, rebuilds of each type during a walk, the flag's clear
+against a root in the same cycle, core reset and ``CTRL.enable`` in mid-walk, starvation, the depth of the
+select loop, what the ports and registers show, and the scan, clock and physical scope of the new flops. Two
+service roots never arrive in one cycle, because the defect unit presents one root a cycle, and the flag
+follows its queue through core reset, overflow, a pop that meets an arrival and the rebuild start, so these
+cases gave no finding. The findings and their cover are listed in the table below.
+
+====  ========  ==============================================  ==============================================  ==============================================
+ID    Severity  Failing case                                    Fix                                             Covered by
+====  ========  ==============================================  ==============================================  ==============================================
+E1    medium    In the ECO revision an LCK walk keeps the       No select change, since putting a root ahead    Bench case in both revisions and both arrival
+                level 1 frontier busy for about 320 cycles (a   of a rebuild's entries would reorder frontier   orders with the sequence above, expecting P's
+                level 0 LCK root with 10 clients at level 1,    entries on the select loop. The order rule is   first AIS descriptors before K's first LCK
+                each with 32 childless clients). LCK root K     stated for roots in the root queues. A root     descriptors. The same case without the level 3
+                (service Q) and AIS root A (service P) of       emptied by its type's rebuild is walked as a    recovery expects K first in the ECO revision
+                level 1 wait behind it, in either order. In     frontier entry of that rebuild and goes before  and the older root first in the base. The same
+                its first 100 cycles a level 3 service          the waiting roots of the other type at its      sequences as model cases.
+                recovers while no AIS work remains, so an AIS   level, in both revisions. The specification,
+                rebuild starts at once, empties A and pushes P  the interface specification and the change
+                into the level 1 frontier queue. P's clients    description say so, and the overflow case is
+                get their first AIS descriptors before K's      given as depending on that timing.
+                clients get their first LCK descriptors. This
+                breaks the ECO order rule, and in the base
+                with K older it breaks arrival order. For the
+                same reason the change's overflow case (AIS
+                taken while LCK roots are held) holds only if
+                W0 reaches the level before the LCK rebuild's
+                entries do.
+E2    medium    The revisions differ in more than the order of  The interface specification (walk order) and    Bench cases (a) and (b) in both revisions.
+                first descriptors. (a) The walker is busy for   the change description (change, ports) state    Case (a) expects ``IRQ_STATUS`` bit 5 and an
+                150 cycles at level 0. AIS root A1 and then     that where an AIS root and an LCK root of one   AIS rebuild in the ECO revision only. Case (b)
+                LCK roots K1 to K4 (64 clients each) arrive at  level wait together, the revisions can also     expects first LCK descriptors for Q's clients
+                level 1 meanwhile, and AIS roots A2 to A5       differ in which root is dropped as inactive or  and ``LCK_ON`` set and then cleared in the ECO
+                arrive in the 60 cycles after W0 reaches level  emptied by a rebuild, with the first            revision only.
+                1. The ECO revision still holds A1, so A5       descriptors and walk flags that follow, in
+                finds the AIS queue full, sets ``IRQ_STATUS``   which root queue overflows (``IRQ_STATUS`` bit
+                bit 5 and ``STATUS.ais_rebuild`` and starts an  5, STATUS bits 4 and 5, the rebuild), in how
+                AIS rebuild. The base took A1 first and holds   long the busy bits stay high and in the
+                A2 to A5 without overflow. (b) ``LCK_CMD``      sequence numbers that follow. Each outcome
+                locks Q and unlocks it 40 cycles later while    follows the revision's order and the existing
+                an older AIS root with 100 clients waits at     drop and overflow rules.
+                Q's level, and W0 reaches that level in
+                between. The ECO revision walks Q's clients
+                (first LCK descriptors, ``LCK_ON`` until the
+                rebuild clears it). The base drops or empties
+                Q's root and sends none. The change
+                description and the interface specification
+                state that issued services, walk flags,
+                interrupts and registers are equal in both
+                revisions.
+E3    medium    ``LCK_CMD`` locks service S at level 2 so that  The specification states that a service's       Model case presenting the root in the rebuild
+                its LCK root is presented (``root_valid``) in   active flag is set no later than the cycle in   start cycle, for each type and revision,
+                the cycle in which an LCK rebuild, requested    which its root is presented, so a rebuild that  expecting the walk flag on every enabled
+                by the unlock of service T, starts. The flush   starts in that cycle walks the service. The     client of S and one first descriptor each.
+                drops the root and the flag ends at 0, as the   rebuild section, the change's flag rule and     Bench case sweeping the ``LCK_CMD`` of S over
+                change states. S is walked only if its LCK      the interface table of requests that meet       40 core cycles around the unlock of T, with a
+                active flag is already set when the rebuild     state that a root dropped by the flush at a     cover point on a root and ``start[1]`` in one
+                marks the active services in that cycle.        rebuild start is walked by that rebuild.        cycle and the same expectation.
+                Neither the specification (defect unit,
+                rebuilds) nor the interface specification
+                (requests that meet) orders the two or gives
+                the outcome, so a lost walk, with S's clients
+                lacking ``LCK_ON`` until the next LCK rebuild,
+                cannot be told from a correct design. An AIS
+                root at an AIS rebuild start is the same case.
+E4    low       An LCK root waits at level 2 while an AIS walk  The specification states what ``CTRL.enable``   Bench case writing ``CTRL.enable`` 0 and 1
+                runs at level 1, and software writes            falling does to root queues, frontier queues,   during the walk above, checking the stated
+                ``CTRL.enable`` 0 and then 1. Neither the       pipeline and walk flags, and the interface      outcome in both revisions and the flag against
+                specification nor the interface specification   specification gives the outcome at the ports.   its queue in every cycle. Formal property on
+                gives the outcome for the walk, the root and    If the disable empties the LCK root queues,     ``oam_walk_roots`` of the ECO revision that
+                frontier queues or the descriptors while the    the flag table gains a row that clears the      each flag equals its queue's nonempty bit,
+                block is disabled. The flag table assumes that  flag in that cycle. The flags stay because the  with reset, enable, rebuild start, pops and
+                an LCK root queue empties only by core reset,   ECO's scope names one LCK-pending flag per      arrivals free, seen failing once with the pop
+                the LCK rebuild start or a pop. If the disable  level, although the select on ``lck_ok`` that   row removed.
+                empties the queue, the flag stays 1 over an     the change offers is equal at the ports.
+                empty queue, which the change names as the
+                case that pops an empty queue and corrupts its
+                pointers.
+E5    low       An AIS root at level 3 waits while software     The specification (ECO revision) and the        Model case in which an AIS root and then 16
+                locks level 3 services one at a time, each      interface specification (walk order) state      LCK roots of 64 clients each, 60 cycles apart,
+                with 255 clients (the lists may share words),   that an AIS root waits while LCK roots of its   arrive at level 3 while W0 is busy at level 2,
+                with each ``LCK_CMD`` paced to the walks so     level are pending, as the order rule intends,   expecting the AIS root at the first turn of
+                that the LCK queue of the level neither         until the LCK queue of its level is empty at    level 3 with the LCK queue empty. A variant
+                empties nor overflows. The ECO revision starts  the level's turn or an LCK unlock or overflow   with an LCK unlock after the fourth LCK root
+                the AIS walk only after the last of them, up    holds the LCK roots, and give the bound above.  expects the AIS root at the first turn of
+                to 1,024 root walks of 255 cycles (about                                                        level 3 after the unlock.
+                261,000 cycles, 0.33 ms), where the base
+                starts it at the next turn of its level. The
+                change calls the delay bounded, but neither
+                the specification nor the interface
+                specification states the bound or that the
+                wait is intended.
+E6    low       By the change's own cell estimate the flag's    The ECO builds each flag's next state as a      Setup at SS in func on the ECO database, with
+                next state is ``root_pop`` of the level's LCK   two-way selection by ``root_pop`` between two   the worst paths to the ``lck_pending`` D pins
+                queue, then the last-pop gate, then the         values formed from flops (the flag cleared by   and to the LCK occupancy D pins listed in the
+                next-state gates with arrival, flush and reset  the one-root bit, or kept, with arrival, flush  ECO run record and slack at least 0.
+                (17 cells for 8 flags), which is two to three   and reset folded in), so ``root_pop`` reaches
+                cells after ``root_pop`` where the change       the D pin through one cell, no deeper than the
+                states one. The select is not shortened where   occupancy's next state. The change states this
+                it is critical. ``pick_ais`` falls from about   depth.
+                four cells (tag multiplexer and compare) to
+                one or two, but it runs beside ``level_pick``,
+                which sets ``root_pop`` and is unchanged. Each
+                LCK ``root_pop`` net gains one load. The
+                visited test-and-set in W5 is untouched. The
+                change gives no slack for the new endpoint on
+                the loop.
+E7    low       The flags make one ``core_clk`` chain 8 flops   The change's verification lists the checks of   Scan shift simulation and cell count on the
+                longer and add 8 sinks to leaves of a frozen    the ECO database: scan shift simulation         ECO database in ``make signoff``, with hold in
+                clock tree. The limit of 300 cells added or     through every chain at the new lengths, hold    shift and equivalence in the ECO's own
+                moved also counts cells that the legalizer      in shift on the new scan connections,           sign-off run.
+                displaces in the region and cells that repair   equivalence of the ECO netlist with the
+                resizes, yet the change only estimates fewer    patched RTL, and a count of cells added,
+                than 100. Its verification lists model and      removed, moved or resized, taken instance by
+                bench runs alone, so a chain stitched out of    instance from the base and ECO databases and
+                order, a hold miss on a new scan connection or  failing above 300, with the flags on existing
+                a legalization that displaces neighbours        leaves and no new clock buffer.
+                passes every check it names.
+====  ========  ==============================================  ==============================================  ==============================================
+
+The unused arrival tags and the unchanged ``ID`` value, which the change leaves to the review, gave no failing
+case and stay as the change describes them. Finding E4 settles its other point, the flags against a select on
+``lck_ok``.
