@@ -70,7 +70,7 @@ STAMP  = python3 $(FLOW_DIR)/stamp.py --root $(ROOT) --config $(FLOW_DIR)/config
 
 SYNTH_INPUTS     = $(VERILOG_FILES) $(SDC) $(FLOW_DIR)/synth.mk
 FLOORPLAN_INPUTS = $(OUTLINE) $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
-PLACE_INPUTS     = $(FLOW_DIR)/place.tcl
+PLACE_INPUTS     = $(addprefix $(FLOW_DIR)/,place.tcl layer_rc.tcl)
 CTS_INPUTS       = $(addprefix $(FLOW_DIR)/,cts.tcl cts_repair.tcl) $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 GRT_INPUTS       = $(addprefix $(FLOW_DIR)/,grt_setup.tcl grt.tcl)
 ROUTE_INPUTS     =

@@ -68,6 +68,21 @@ export ECO_REGION_DENSITY = 0.35
 export ENQ_COLUMN_DENSITY = 0.55
 
 # ----------------------------------------------------------------------------
+# Wire parasitics
+# ----------------------------------------------------------------------------
+
+# Layer RC fitted to the sign-off extraction of route_02 (scripts/rc_fit.py),
+# in place of the platform's setRC.tcl at every stage
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# On route_02, the fitted estimates after global route read the worst setup
+# path 32 ps better than the extraction, and slew within 11% at the 90th
+# percentile. Repairs keep these margins (ps, and percent of the limits).
+export SETUP_SLACK_MARGIN = 35
+export SLEW_MARGIN        = 10
+export CAP_MARGIN         = 10
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

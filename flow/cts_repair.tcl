@@ -9,12 +9,14 @@
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each pin joins the leaf net of its own clock whose driver is nearest
-proc ::nearest_leaf_net {clock x y} {
+# Each pin joins the register leaf net of its own clock whose driver is
+# nearest (the _regs tree, which the builder makes for the registers beside
+# the clock gates)
+proc ::nearest_leaf_net {clock x y {suffix _regs}} {
     set best     NULL
     set distance {}
     foreach net [[ord::get_db_block] getNets] {
-        if {![string match "clknet_leaf_*_$clock" [$net getName]]} {
+        if {![string match "clknet_leaf_*_$clock$suffix" [$net getName]]} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -31,16 +33,33 @@ proc ::nearest_leaf_net {clock x y} {
     return [list $best $distance]
 }
 
+# Each SRAM then gets a leaf buffer of its own just outside its clock pin, so
+# that no leaf net carries a memory's clock pin across the die.
 foreach entry $::sram_clock_pins {
     lassign $entry iterm clock
+    set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
     lassign [::nearest_leaf_net $clock $x $y] net distance
     if {$net eq "NULL"} {
-        error "cts: no leaf net of $clock for [[$iterm getInst] getName]"
+        lassign [::nearest_leaf_net $clock $x $y ""] net distance
+    }
+    if {$net eq "NULL"} {
+        error "cts: no leaf net of $clock for [$inst getName]"
     }
     $iterm connect $net
-    puts [format "cts: %s/clk on %s, driver %.1f um away" \
-              [[$iterm getInst] getName] [$net getName] [expr {$distance / 1000.0}]]
+
+    set box [$inst getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set buffer_x [expr {([$box xMin] - 3000) / 1000.0}]
+    } else {
+        set buffer_x [expr {([$box xMax] + 3000) / 1000.0}]
+    }
+    set name [string map {. _} [lindex [split [$inst getName] /] 0]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [get_pins [$inst getName]/clk]] \
+        -location [list $buffer_x [expr {$y / 1000.0}]] \
+        -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
+    puts [format "cts: %s/clk on its own buffer at (%.1f, %.1f), fed from %s %.1f um away" \
+              [$inst getName] $buffer_x [expr {$y / 1000.0}] [$net getName] [expr {$distance / 1000.0}]]
 }
 
 # Long leaf wires to the SRAMs get buffers

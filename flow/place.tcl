@@ -2,7 +2,10 @@
 # place.tcl    setup repair and timing report after detailed placement
 # ----------------------------------------------------------------------------
 
-# The clock tree is not built yet, so clocks are ideal here
+# The clock tree is not built yet, so clocks are ideal here. The flow's
+# detailed placement step reads the platform's wire RC again, so the fitted
+# one is read back first.
+source $::env(LAYER_PARASITICS_FILE)
 
 # ----------------------------------------------------------------------------
 # Setup repair
