@@ -2,18 +2,25 @@
 # bumps.tcl    power feed points under the bumps, for the IR analysis
 # ----------------------------------------------------------------------------
 
-# VDD and VSS bumps each stand on a 50 um grid above the block, the VSS grid
-# offset by half a pitch in both directions. A bump's pad is 16 um wide, so
-# each M9 strap of its net under the pad is fed at the bump's height. Writes
-# the [power] sources for the sign-off configuration to the file in BUMPS_FILE.
+# VDD and VSS bumps alternate on one checkerboard over the die, about 30 um
+# apart, so both rails have the same number of bumps and each edge has bumps
+# of both rails within half a pitch. A bump's pad is 16 um wide, so each M9
+# strap of its net under the pad is fed at the bump's height. Writes the
+# [power] sources for the sign-off configuration to the file in BUMPS_FILE.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-set pitch  50.0
-set pad    16.0
-set origin {VDD 25.0 VSS 50.0}
+set pitch 30.0
+set pad   16.0
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set columns [expr {max(2, round($die_width / $pitch))}]
+set rows    [expr {max(2, round($die_height / $pitch))}]
+set step_x  [expr {$die_width / $columns}]
+set step_y  [expr {$die_height / $rows}]
+puts [format "bumps: %d x %d checkerboard, %.2f x %.2f um" $columns $rows $step_x $step_y]
 
 set lines {}
 foreach net_name {VDD VSS} {
@@ -32,8 +39,14 @@ foreach net_name {VDD VSS} {
 
     set points {}
     set bumps 0
-    for {set x [dict get $origin $net_name]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $pitch}]} {
-        for {set y [dict get $origin $net_name]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $pitch}]} {
+    set parity [expr {$net_name eq "VDD" ? 0 : 1}]
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            if {($column + $row) % 2 != $parity} {
+                continue
+            }
+            set x [expr {($column + 0.5) * $step_x}]
+            set y [expr {($row + 0.5) * $step_y}]
             incr bumps
             foreach strap $straps {
                 lassign $strap x_low x_high y_low y_high
@@ -45,6 +58,9 @@ foreach net_name {VDD VSS} {
         }
     }
     puts "$net_name: $bumps bumps, [llength $points] feed points"
+    if {[llength $points] < $bumps} {
+        error "bumps: $net_name has fewer feed points than bumps; a pad misses its straps"
+    }
     lappend lines "sources.$net_name = \[[join $points {, }]\]"
 }
 
