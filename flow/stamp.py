@@ -25,6 +25,7 @@ SECTIONS = {
     "Libraries":      "synth",
     "Synthesis":      "synth",
     "Floorplan":      "floorplan",
+    "Wire parasitics": "place",
     "Placement":      "place",
     "Clock tree":     "cts",
     "Global route":   "grt",
