@@ -263,6 +263,11 @@ class Model:
     revision is "base", which takes the older of a level's AIS and LCK root heads, or "eco",
     which takes an LCK root ahead of every AIS root of its level and keeps lck_pending, the
     LCK-pending flag of each level.
+
+    While the block is disabled the walker takes no work, roots are not queued and clear events
+    request no rebuild, as in the RTL, where root_valid and the rebuild requests are qualified
+    by CTRL.enable. Queued roots, frontier entries and walk flags stay, and the rebuild of both
+    types at enable walks every active root.
     """
 
     def __init__(self, frontier_depth=16, count_changes_per_sweep=None, revision="base"):
@@ -676,7 +681,8 @@ class Model:
             self._raise_root(LCK, service)
         elif old and not set_lock:
             self.lck_active.discard(service)
-            self.rebuild_request[LCK] = True
+            if self.enabled:
+                self.rebuild_request[LCK] = True
 
     def service_count(self, service):
         return field(self.svc[service], 26, 12)
@@ -711,6 +717,9 @@ class Model:
     # ------------------------------------------------------------------------
 
     def _raise_root(self, kind, service):
+        if not self.enabled:
+            return
+
         fields = svc_fields(self.svc[service])
         queue  = self.root_queues[kind][fields["level"]]
         if len(queue) >= ROOT_QUEUE_DEPTH:
@@ -751,24 +760,36 @@ class Model:
                 changed = True
 
             if self.rebuild_request[kind] and not self.rebuild_running[kind] and not self._drain_work(kind):
-                self.rebuild_request[kind] = False
-                self.rebuild_running[kind] = True
-                self.visited[kind].clear()
-                # Roots emptied, since the active flags cover them
-                for queue in self.root_queues[kind]:
-                    self.dropped_roots += [(kind, root[1]) for root in queue]
-                    queue.clear()
-                if kind == LCK and self.revision == "eco":
-                    self.lck_pending = [False] * LEVELS
-                active = self.ais_active if kind == AIS else self.lck_active
-                self.expand_pending[kind] |= active
-                if kind == AIS:
-                    self.port_pending |= {port for port in range(PORTS) if self._port_down(port)}
+                self._start_rebuild(kind)
                 changed = True
 
             if not self._type_busy(kind):
                 self.visited[kind].clear()
         return changed
+
+    def _start_rebuild(self, kind):
+        self.rebuild_request[kind] = False
+        self.rebuild_running[kind] = True
+        self.visited[kind].clear()
+
+        # Roots emptied, since the active flags cover them
+        for queue in self.root_queues[kind]:
+            self.dropped_roots += [(kind, root[1]) for root in queue]
+            queue.clear()
+        if kind == LCK and self.revision == "eco":
+            self.lck_pending = [False] * LEVELS
+
+        # Every active service of the type becomes a frontier entry of its own level
+        active = self.ais_active if kind == AIS else self.lck_active
+        self.expand_pending[kind] |= active
+        if kind == AIS:
+            self.port_pending |= {port for port in range(PORTS) if self._port_down(port)}
+
+    def _pop_root(self, kind, level):
+        root = self.root_queues[kind][level].popleft()
+        if kind == LCK and self.revision == "eco" and not self.root_queues[LCK][level]:
+            self.lck_pending[level] = False
+        return root
 
     def _expand_one(self):
         for kind in WALK_TYPES:
@@ -804,9 +825,7 @@ class Model:
                 kind = LCK
             else:
                 kind = min(heads)[1]
-            _, service, first, count = self.root_queues[kind][level].popleft()
-            if kind == LCK and self.revision == "eco" and not self.root_queues[LCK][level]:
-                self.lck_pending[level] = False
+            _, service, first, count = self._pop_root(kind, level)
             active = self.ais_active if kind == AIS else self.lck_active
             if service not in active:
                 self.dropped_roots.append((kind, service))

@@ -1071,6 +1071,387 @@ def test_enable_rebuild_clears_stale_flags():
 
 
 # ----------------------------------------------------------------------------
+# ECO review cases
+# ----------------------------------------------------------------------------
+
+def e1_services():
+    # Level 0 root 900 with ten clients at level 1, each with 32 childless clients at level 2;
+    # P (20) and Q (21) at level 1, R (22) at level 3
+    services = {900: (0, list(range(1, 11)))}
+    for index in range(10):
+        clients = list(range(100 + 32 * index, 132 + 32 * index))
+        services[1 + index] = (1, clients)
+        services.update({client: (2, []) for client in clients})
+    services[20] = (1, [600, 601])
+    services[21] = (1, [610, 611])
+    services[22] = (3, [620])
+    services.update({client: (2, []) for client in (600, 601, 610, 611)})
+    services[620] = (4, [])
+    return services
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+@pytest.mark.parametrize("ais_first", [True, False])
+@pytest.mark.parametrize("recovery", [True, False])
+def test_rebuild_emptied_root_goes_first_e1(revision, ais_first, recovery):
+    model = Model(revision=revision)
+    build(model, e1_services())
+    add_endpoint(model, 0, service=20)
+    add_endpoint(model, 1, service=22)
+    enable(model)
+    bad_level_ccm(model, 1)
+    model.run_walks()
+    assert flags(model, AIS) == {620}
+
+    # the level 0 LCK walk fills the level 1 frontier queue
+    lck(model, 900, True)
+    model.run_walks(max_steps=1)
+    assert len(model.frontier[1]) == 10
+
+    # AIS root A of P and LCK root K of Q wait behind it
+    if ais_first:
+        bad_level_ccm(model, 0)
+        lck(model, 21, True)
+    else:
+        lck(model, 21, True)
+        bad_level_ccm(model, 0)
+    model.run_walks(max_steps=2)
+    assert len(model.frontier[1]) == 8
+
+    # R recovers, and the AIS rebuild starts at once with no AIS work left
+    if recovery:
+        model.write_mem(MEM_RMEP_CFG, 1, model.cfg[1] ^ (1 << 62))
+        assert model.service_count(22) == 0
+    result = model.run_walks()
+    firsts = [(d.type, d.service) for d in result.descriptors]
+    p_first = [(AIS, 600), (AIS, 601), (LCK, 610), (LCK, 611)]
+    q_first = [(LCK, 610), (LCK, 611), (AIS, 600), (AIS, 601)]
+
+    if recovery:
+        expected = p_first
+        assert (AIS, 20) in model.dropped_roots
+    elif revision == "eco" or not ais_first:
+        expected = q_first
+    else:
+        expected = p_first
+    assert [entry for entry in firsts if entry[1] >= 600] == expected
+
+    # P and Q follow the eight frontier entries that were queued ahead of them
+    assert firsts.index(expected[0]) == 8 * 32
+    assert flags(model, AIS) == ({600, 601} if recovery else {600, 601, 620})
+    assert flags(model, LCK) == set(range(1, 11)) | set(range(100, 420)) | {610, 611}
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+@pytest.mark.parametrize("lck_work_left", [True, False])
+def test_overflow_rebuild_against_older_ais_root_e1(revision, lck_work_left):
+    model = Model(revision=revision)
+    services = {1: (3, [11]), 11: (4, []), 30: (0, [31]), 31: (5, [32]), 32: (6, [])}
+    for index in range(5):
+        services[2 + index] = (3, [12 + index])
+        services[12 + index] = (4, [])
+    build(model, services)
+    add_endpoint(model, 0, service=1)
+    enable(model)
+
+    # an LCK walk that leaves an entry at level 5 delays the LCK rebuild's start
+    if lck_work_left:
+        lck(model, 30, True)
+        model.run_walks(max_steps=1)
+        assert model.frontier[5]
+
+    bad_level_ccm(model, 0)
+    for index in range(5):
+        lck(model, 2 + index, True)
+    assert model.read_reg(REG_IRQ_STATUS) & (1 << IRQ_ROOT_OVERFLOW)
+    result = model.run_walks()
+
+    level_three = [(d.type, d.service) for d in result.descriptors if 11 <= d.service <= 16]
+    lck_walks = [(LCK, 12 + index) for index in range(5)]
+    if lck_work_left:
+        assert level_three == [(AIS, 11)] + lck_walks
+    else:
+        assert level_three == lck_walks + [(AIS, 11)]
+    assert flags(model, AIS) == {11}
+    assert flags(model, LCK) == {12 + index for index in range(5)} | ({31, 32} if lck_work_left else set())
+
+
+def test_revisions_differ_in_root_overflow_e2():
+    outcome = {}
+    for revision in REVISIONS:
+        model = Model(revision=revision)
+        services = {service: (1, [service + 10]) for service in range(1, 10)}
+        services.update({service + 10: (2, []) for service in range(1, 10)})
+        build(model, services)
+        for service in range(1, 6):
+            add_endpoint(model, service, service=service)
+        enable(model)
+
+        # A1, then K1 to K4, then W0 reaches level 1 and A2 to A5 arrive
+        bad_level_ccm(model, 1)
+        for service in range(6, 10):
+            lck(model, service, True)
+        model.run_walks(max_steps=1)
+        for service in range(2, 6):
+            bad_level_ccm(model, service)
+        outcome[revision] = (bool(model.read_reg(REG_IRQ_STATUS) & (1 << IRQ_ROOT_OVERFLOW)),
+                             bool(model.read_reg(REG_STATUS) & (1 << 4)))
+
+        model.run_walks()
+        assert flags(model, AIS) == set(range(11, 16))
+        assert flags(model, LCK) == set(range(16, 20))
+        assert model.read_reg(REG_STATUS) & 0x3C == 0
+
+    assert outcome == {"base": (False, False), "eco": (True, True)}
+
+
+def test_revisions_differ_in_walk_of_short_lock_e2():
+    outcome = {}
+    for revision in REVISIONS:
+        model = Model(revision=revision)
+        services = {1: (2, list(range(100, 200))), 2: (2, [300, 301]), 300: (3, []), 301: (3, [])}
+        services.update({client: (3, []) for client in range(100, 200)})
+        build(model, services)
+        add_endpoint(model, 0, service=1)
+        enable(model)
+
+        # LCK_CMD locks Q behind an older AIS root and unlocks it after one W0 turn at the level
+        bad_level_ccm(model, 0)
+        lck(model, 2, True)
+        model.run_walks(max_steps=1)
+        lck_on_between = flags(model, LCK)
+        lck(model, 2, False)
+        model.run_walks()
+        lck_firsts = [d.service for d in model.descriptors if d.type == LCK and d.first]
+        outcome[revision] = (lck_on_between, lck_firsts, (LCK, 2) in model.dropped_roots)
+        assert flags(model, LCK) == set()
+        assert flags(model, AIS) == set(range(100, 200))
+
+    assert outcome == {"base": (set(), [], True), "eco": ({300, 301}, [300, 301], False)}
+
+
+class RootAtRebuildStart(Model):
+    """Model that presents a root in the cycle in which a rebuild of its type starts.
+
+    The RTL sets a service's active flag at the edge that presents its root, so the rebuild
+    that starts in that cycle finds the service active, and its flush wins over the root's
+    write. With after_start the root comes one cycle later and waits, held, in its queue.
+    """
+
+    def __init__(self, kind, after_start=False, **arguments):
+        super().__init__(**arguments)
+        self.present_kind = kind
+        self.after_start  = after_start
+        self.present      = None
+
+    def _start_rebuild(self, kind):
+        present = self.present if kind == self.present_kind else None
+        if present is not None:
+            self.present = None
+        if present is not None and not self.after_start:
+            present(self)
+        super()._start_rebuild(kind)
+        if present is not None and self.after_start:
+            present(self)
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+@pytest.mark.parametrize("kind", [AIS, LCK])
+@pytest.mark.parametrize("after_start", [False, True])
+def test_root_presented_at_rebuild_start_e3(revision, kind, after_start):
+    model = RootAtRebuildStart(kind, after_start, revision=revision)
+    services = {5: (2, [50, 51, 52]), 6: (1, [60]), 60: (2, [])}
+    services.update({client: (3, []) for client in (50, 51, 52)})
+    build(model, services, enables={52: (0, 0)})
+    add_endpoint(model, 0, service=5)
+    add_endpoint(model, 1, service=6)
+    enable(model)
+
+    # T (service 6) walked and cleared, so a rebuild of the type is requested
+    if kind == AIS:
+        bad_level_ccm(model, 1)
+        model.run_walks()
+        model.write_mem(MEM_RMEP_CFG, 1, model.cfg[1] ^ (1 << 62))
+        model.present = lambda m: bad_level_ccm(m, 0)
+    else:
+        lck(model, 6, True)
+        model.run_walks()
+        lck(model, 6, False)
+        model.present = lambda m: lck(m, 5, True)
+    assert flags(model, kind) == {60}
+
+    result = model.run_walks()
+    assert model.present is None
+    assert ((kind, 5) in model.dropped_roots) != after_start
+    assert sorted(d.service for d in result.descriptors if d.type == kind) == [50, 51]
+    assert flags(model, kind) == {50, 51}
+    if revision == "eco":
+        assert not any(model.lck_pending)
+
+
+def e4_services():
+    # Port 0 lists services 1 and 2 of level 1, each with four clients; LCK roots 7 and 8 of level 2
+    services = {1: (1, [10, 11, 12, 13]), 2: (1, [14, 15, 16, 17]), 7: (2, [70, 71]), 8: (2, [80, 81])}
+    services.update({client: (3, []) for client in (10, 11, 12, 13, 14, 15, 16, 17, 70, 71, 80, 81)})
+    return services
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_enable_toggled_mid_walk_e4(revision):
+    model = Model(revision=revision)
+    build(model, e4_services(), ports={0: [1, 2]})
+    enable(model)
+
+    port_down(model, 0)
+    lck(model, 7, True)
+    model.run_walks(max_steps=1)
+    assert len(model.frontier[1]) == 2
+    assert len(model.root_queues[LCK][2]) == 1
+
+    # disabled, the walker takes nothing and keeps its queues; a lock raises no root
+    model.write_reg(REG_CTRL, 0)
+    assert model.run_walks().issued == []
+    lck(model, 8, True)
+    assert 8 in model.lck_active
+    assert len(model.frontier[1]) == 2
+    assert len(model.root_queues[LCK][2]) == 1
+    assert model.read_reg(REG_STATUS) & 0x30 == 0
+    if revision == "eco":
+        assert model.lck_pending == [level == 2 for level in range(LEVELS)]
+
+    # enabled again, both types are rebuilt; the AIS frontier entries go first
+    model.write_reg(REG_CTRL, 1)
+    assert model.read_reg(REG_STATUS) & 0x30 == 0x30
+    result = model.run_walks()
+    assert result.issued[:8] == [(AIS, client) for client in range(10, 18)]
+    assert (LCK, 7) in model.dropped_roots
+    assert flags(model, AIS) == {1, 2} | set(range(10, 18))
+    assert flags(model, LCK) == {70, 71, 80, 81}
+    assert model.read_reg(REG_STATUS) & 0x3C == 0
+    if revision == "eco":
+        assert not any(model.lck_pending)
+
+
+class PopKeepsFlag(Model):
+    """ECO model with the flag's clear at the last pop removed, to see the property fail."""
+
+    def _pop_root(self, kind, level):
+        return self.root_queues[kind][level].popleft()
+
+
+def drive_flag_against_queue(model_class, seed, operations=400):
+    """Random locks, unlocks, AIS roots and clears, enable writes, resets and W0 turns,
+    checking after each that every level's flag equals its LCK queue's nonempty bit."""
+    generator = random.Random(seed)
+    roots = list(range(12))
+    services = {root: (1 + root % 3, [100 + root]) for root in roots}
+    services.update({100 + root: (5, []) for root in roots})
+    model = model_class(revision="eco")
+
+    def set_up():
+        build(model, services)
+        for root in roots:
+            add_endpoint(model, root, service=root)
+        enable(model)
+
+    set_up()
+    for _ in range(operations):
+        choice = generator.randrange(10)
+        root = generator.choice(roots)
+        if choice == 0:
+            lck(model, root, True)
+        elif choice == 1:
+            lck(model, root, False)
+        elif choice == 2:
+            bad_level_ccm(model, root)
+        elif choice == 3:
+            model.write_mem(MEM_RMEP_CFG, root, model.cfg[root] ^ (1 << 62))
+        elif choice == 4:
+            model.write_reg(REG_CTRL, int(not model.enabled))
+        elif choice == 5 and generator.randrange(8) == 0:
+            model.reset()
+            set_up()
+        else:
+            model.run_walks(max_steps=1)
+        assert model.lck_pending == [bool(queue) for queue in model.root_queues[LCK]]
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_lck_pending_equals_queue_nonempty_e4(seed):
+    drive_flag_against_queue(Model, seed)
+
+
+def test_lck_pending_property_fails_without_pop_clear_e4():
+    with pytest.raises(AssertionError):
+        drive_flag_against_queue(PopKeepsFlag, 0)
+
+
+def e5_services():
+    # AIS root 1 and LCK roots 20 to 35 at level 3; each LCK root lists its own client and 63
+    # shared ones at level 4, among them 60, whose client at level 5 leaves LCK work behind
+    services = {1: (3, [11]), 11: (4, [])}
+    shared = list(range(60, 123))
+    for index in range(16):
+        services[20 + index] = (3, [40 + index] + shared)
+        services[40 + index] = (4, [])
+    services.update({client: (4, []) for client in shared})
+    services[60] = (4, [130])
+    services[130] = (5, [])
+    return services
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+@pytest.mark.parametrize("unlock", [False, True])
+def test_paced_lck_roots_hold_ais_root_e5(revision, unlock):
+    services = e5_services()
+    model = Model(revision=revision)
+    build(model, services)
+    add_endpoint(model, 0, service=1)
+    enable(model)
+
+    # the AIS root and four LCK roots arrive while W0 is busy elsewhere
+    bad_level_ccm(model, 0)
+    for index in range(4):
+        lck(model, 20 + index, True)
+    arrived = 4
+
+    # each later LCK root arrives after a W0 turn, so the queue neither empties nor overflows
+    turn = 0
+    lck_waiting = None
+    unlocked = set()
+    while True:
+        lck_waiting = len(model.root_queues[LCK][3])
+        model.run_walks(max_steps=1)
+        turn += 1
+        if (AIS, 11) in model.issued:
+            break
+        if arrived < 16 and not (unlock and turn > 4):
+            lck(model, 20 + arrived, True)
+            arrived += 1
+        if unlock and turn == 4:
+            lck(model, 20, False)
+            unlocked.add(20)
+    assert not model.read_reg(REG_IRQ_STATUS) & (1 << IRQ_ROOT_OVERFLOW)
+
+    if revision == "base":
+        assert turn == 1
+    elif unlock:
+        assert turn == 5
+        assert lck_waiting == 4
+    else:
+        assert turn == 17
+        assert lck_waiting == 0
+
+    model.run_walks()
+    locked = model.lck_active
+    assert locked == {20 + index for index in range(arrived)} - unlocked
+    assert flags(model, LCK) == {client for root in locked for client in services[root][1]} | {130}
+    assert flags(model, AIS) == {11}
+    if revision == "eco":
+        assert not any(model.lck_pending)
+
+
+# ----------------------------------------------------------------------------
 # Periodic descriptors
 # ----------------------------------------------------------------------------
 
