@@ -170,9 +170,22 @@ the flag, sends an AIS clear event and sets bit 3. The LCK command sets or clear
 with the LCK active flag, an LCK root or an LCK clear event. The active flags are 1,024-bit registers of each
 type.
 
+A service's active flag changes at the ``core_clk`` edge that presents its root or clear event to the walker,
+because the flags and the events are loaded from one registered result of the read-modify-write. A rebuild
+that starts in the cycle in which a root is presented therefore finds its service active.
+
 The unit applies count events from the end of the memory clear on, whether or not the block is enabled, so
 a configuration write while disabled never waits for room. The walker ignores raise and clear events while
 the block is disabled, and the rebuild at enable walks every active root.
+
+When ``CTRL.enable`` falls, W0 takes no new work. The lists already selected (the current job and the one in the
+job register) are read to their end, and their services are issued, flagged and pushed as usual. The root queues,
+frontier queues, pending ports, deferred expansion bits and walk flags keep their contents, and a lookup already
+started finishes and pushes its entry. A rebuild that waits to start keeps waiting, and one that runs ends only
+when its work has drained. The descriptor sweep stops, while first descriptors still leave. When ``CTRL.enable``
+rises again, both types are rebuilt as section 7.5 describes. W0 first serves the frontier entries left from
+before, with roots and ports held, and each rebuild then empties its root queues and walks every active root,
+including those whose raise was ignored.
 
 7. Walker
 =========
@@ -247,9 +260,17 @@ its current work has drained. The rebuild then empties the type's root queues, c
 every active service of the type for expansion, and, for AIS, sets the pending bit of every port that is down.
 The roots it emptied are walked from the active flags, so a root that has cleared while it waited is not
 walked. When the rebuild's work has drained it clears every walk flag of the type that the visited array does
-not hold, and releases the roots held since it started. A clear event that arrives during a rebuild requests another rebuild, which follows at once. The change
-of ``CTRL.enable`` from 0 to 1 requests a rebuild of both types, so a port that is already down gets its clients
-AIS.
+not hold, and releases the roots held since it started. A clear event that arrives during a rebuild requests
+another rebuild, which follows at once. The change of ``CTRL.enable`` from 0 to 1 requests a rebuild of both
+types, so a port that is already down gets its clients AIS.
+
+A root presented in the start cycle is emptied as well, and its service is walked by the rebuild because its
+active flag is already set (section 6). A root presented after the start waits, held, until the rebuild ends.
+
+The expansion engine looks up the marked services one at a time and pushes each into the frontier queue of
+its own level, where it goes before every root of that level. The service of an emptied root can therefore
+start before a root of the other type at its level that arrived earlier, or after one that arrived later if
+W0 reaches the level before the push. This order depends on timing and is the same rule in both revisions.
 
 7.6 Port-down latency
 ---------------------
@@ -297,11 +318,30 @@ Otherwise                                                                  uncha
 =========================================================================  ===================
 
 The root is written into its queue at the edge that sets the flag, so the flag equals the nonempty state of
-the level's LCK root queue in every cycle, and W0 sees a root and its flag in the same cycle. The select then
-reads ``pick_ais = ais_ok & ~(lck_pending & ~held[1])`` in place of the base's arrival order term, and the
-rest of the walker is the same in both revisions. The cases, the cost and the verification of the change are
-given in ``eco/CHANGE.rst``. The model's replay of the sustained workload never holds an AIS root and an LCK
-root at one level together, so both revisions produce the recorded workload trace.
+the level's LCK root queue in every cycle, and W0 sees a root and its flag in the same cycle. An LCK root that
+arrives in the LCK rebuild's start cycle is dropped by the flush and walked by the rebuild (section 7.5).
+``CTRL.enable`` falling empties no queue, so each flag keeps its value with its queue while the block is
+disabled. The select then reads ``pick_ais = ais_ok & ~(lck_pending & ~held[1])`` in place of the base's
+arrival order term, and the rest of the walker is the same in both revisions.
+
+The order rule applies to roots in the root queues. The service of a root emptied by a rebuild is walked as
+that rebuild's frontier entry, which goes before the roots of its level in both revisions once it is pushed
+(section 7.5). An LCK root can thus start after an AIS service of its level, and whether W0 reaches the level
+before the push depends on timing.
+
+A turn of a level is a W0 selection at that level with its frontier queue empty. An AIS root waits as long as
+the LCK-pending flag of its level is set at each of its level's turns, as the order rule intends. The wait
+ends at the first turn at which the level's LCK queue is empty or LCK roots are held, which an LCK clear or an
+LCK queue overflow causes until the LCK rebuild ends. Without an LCK rebuild, each service of the level can
+raise at most one LCK root in that time, so the AIS root waits for at most as many LCK root walks as its level
+has services. With all 1,024 services at one level and 255 clients each, this is at most 262,144 cycles
+(0.33 ms) beyond the base revision's wait.
+
+The next state of each flag is a two-way selection by the level's LCK ``root_pop`` between two values formed
+from flops, so ``root_pop`` reaches the flag's D pin through one cell. The cases, the cost and the
+verification of the change are given in ``eco/CHANGE.rst``. The model's replay of the sustained workload never
+holds an AIS root and an LCK root at one level together, so both revisions produce the recorded workload
+trace.
 
 8. Descriptor builder
 =====================
