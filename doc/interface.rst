@@ -256,7 +256,16 @@ A clear event (a port rising, a count returning to 0, LCK cleared) or a root arr
 requests a rebuild of its type. New roots of that type wait until its current work has drained. The rebuild
 then walks again from every active root of the type and, at its end, clears every walk flag of that type
 that it did not reach, so a client that another server still holds keeps its flag. A clear event during a
-rebuild requests another rebuild after it. No descriptor is sent for a cleared flag.
+rebuild requests another rebuild after it. No descriptor is sent for a cleared flag. A root raised in the
+cycle in which its type's rebuild starts is walked by that rebuild, since the service is already active then.
+A root raised later waits until the rebuild ends.
+
+While ``CTRL.enable`` is 0 no walk starts. The lists that the walker had already selected when the write took
+effect (at most two) are read to their end, so their first descriptors can still appear after it. Port
+falls, raises and clears are ignored while disabled, waiting roots and started walks wait, the walk flags keep
+their values, and no periodic descriptor is sent. When ``CTRL.enable`` returns to 1, both types are rebuilt,
+so every active root is walked, the walks left from before are finished, and every flag that no active root
+reaches is cleared.
 
 Within a walk, a service reachable over several paths is issued once. Two walks of the same type whose work
 overlaps in time share the set of issued services, so a service is issued once until the type's work has
@@ -272,18 +281,44 @@ of this selection and not a strict level-by-level order. The walk rate is one se
 frontier queue of each level has room. A child that finds the queue of its level full is still issued, and
 its own clients are visited later.
 
+A rebuild walks the services of its active roots as walks already started at their own levels, so each such
+service comes before the roots of its level from the time the rebuild reaches it. A root emptied by a rebuild
+can therefore start before an older root of the other type, or after a newer one, depending on timing. This
+holds in both revisions.
+
 In the ECO revision (B stepping), an LCK root goes before every AIS root of its level, whatever their order
 of arrival, unless LCK roots are held by an LCK rebuild. Services already reached by a walk still come before
 new roots, and roots of one type keep their order of arrival. An LCK root waits from the cycle after it
 enters its root queue until the walker takes it or an LCK rebuild empties the queue. The level's LCK-pending
 flag is set in exactly the cycles in which an LCK root of the level waits (block specification, section 7.7).
 
-The change is seen only in the order of first descriptors. When an AIS root and an LCK root of one level both
-wait as the walker serves that level, and the AIS root arrived first, the first descriptors of the LCK walk's
-clients come before those of the AIS walk's clients. A root waits only while the walker serves a pending
-port, a lower level or a walk already started at its level, or reads a list, so roots raised while the walker
-is idle start in the same order in both revisions. The services issued, the walk flags, the interrupts and the
-registers are the same in both revisions, and ``ID`` does not tell them apart.
+An AIS root in the ECO revision therefore waits while LCK roots of its level are pending each time the walker
+serves its level with no walk already started there. It starts at the first such time at which no LCK root of
+its level waits, or at which LCK roots are held by an LCK clear or an LCK root queue overflow. Without such a
+clear or overflow, each service of its level can raise one LCK root in that time, so the AIS root waits for at
+most as many LCK walks as its level has services, at most 262,144 cycles (0.33 ms) beyond its wait in the base
+revision.
+
+A root waits only while the walker serves a pending port, a lower level or a walk already started at its
+level, or reads a list, so roots raised while the walker is idle start in the same order in both revisions.
+When an AIS root and an LCK root of one level both wait as the walker serves that level, and the AIS root
+arrived first, the revisions differ in the following, each outcome following the revision's order and the
+drop, overflow and rebuild rules above.
+
+* The first descriptors of the LCK walk's clients come before those of the AIS walk's clients in the ECO
+  revision.
+* A root that one revision walks at once can be emptied by a rebuild in the other, if its service is cleared
+  while it waits. Its clients' first descriptors are then sent in one revision only, and their walk flags are
+  set in that revision until the rebuild clears them.
+* A root queue can overflow in one revision only, with ``IRQ_STATUS`` bit 5, the rebuild bits of ``STATUS``
+  and the rebuild that follow.
+* The ``STATUS`` busy bits stay high for different times, and the sequence numbers of later descriptors
+  follow the descriptors sent.
+* A service that walks of one type reach over several paths takes its walk flag from the child entry of the
+  path that reaches it first, so its flag and first descriptor can change where the entries differ in the
+  type's enable bit.
+
+The other interrupts and registers are the same in both revisions, and ``ID`` does not tell them apart.
 
 6.3 Periodic transmission
 -------------------------
@@ -508,6 +543,14 @@ AIS and LCK walks reaching one service                 The service is issued onc
 An AIS root and an LCK root of one level waiting       Base revision: the older root's walk starts first. ECO
 together when the walker serves that level             revision: the LCK root's walk starts first, unless LCK roots
                                                        are held by an LCK rebuild.
+A rebuild empties a root while a root of the other     The emptied root's service goes before the waiting root once
+type waits at its level                                the rebuild reaches it. Which comes first depends on timing,
+                                                       in both revisions.
+A root raised in the cycle in which its type's         The root is dropped and its service is walked by the
+rebuild starts                                         rebuild.
+``CTRL.enable`` written 0 during a walk                The lists already selected are read to their end. The rest
+                                                       waits, and the rebuild at the next enable walks every active
+                                                       root and clears the flags that none reaches.
 ``EVENT`` read in the cycle a record arrives            Both take effect; the new record is kept.
 W1C of an ``IRQ_STATUS`` bit in the cycle its cause    The bit stays set.
 sets it
