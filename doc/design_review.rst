@@ -44,8 +44,9 @@ R7    serious   A core reset alone leaves counts in         All memories are cle
                 ``svc_tab`` and unknown enables drive       reset, an enable register holds the units   re-initialisation, the same service fails
                 ``desc_valid`` unknown.                     idle, a sticky status bit reports the       and raises AIS; four-state reset
                                                             reset.                                      simulation ``scripts/check_reset_x.sh``
-R8    serious   The ECO cannot reach an LCK root behind AIS  Two root queues per level with arrival     ECO revision (not built yet)
-                roots in one FIFO without a large change.   tags; the ECO serves the LCK head first.
+R8    serious   The ECO cannot reach an LCK root behind     Two root queues per level with arrival      ``test_root_order_within_level_r8`` and
+                AIS roots in one FIFO without a large       tags; the ECO serves the LCK head first.    the other model cases ending in ``_r8``;
+                change.                                                                                 bench ``eco_order`` on the ECO revision
 R9    serious   64 ports down in one cycle overflow a root  Port roots are 64 pending bits; a full      ``latency``: all 64 ports down in one
                 queue.                                      service root queue requests a rebuild.      cycle, every client gets AIS once
 R10   serious   A trunk recovery overruns ``svc_tab``       A merging count queue with room             ``mass_loc``: 2,048 endpoints recover at
@@ -91,13 +92,13 @@ cases gave no finding. The findings and their cover are listed in the table belo
 ====  ========  ==============================================  ==============================================  ==============================================
 ID    Severity  Failing case                                    Fix                                             Covered by
 ====  ========  ==============================================  ==============================================  ==============================================
-E1    medium    In the ECO revision an LCK walk keeps the       No select change, since putting a root ahead    Bench case in both revisions and both arrival
-                level 1 frontier busy for about 320 cycles (a   of a rebuild's entries would reorder frontier   orders with the sequence above, expecting P's
-                level 0 LCK root with 10 clients at level 1,    entries on the select loop. The order rule is   first AIS descriptors before K's first LCK
-                each with 32 childless clients). LCK root K     stated for roots in the root queues. A root     descriptors. The same case without the level 3
-                (service Q) and AIS root A (service P) of       emptied by its type's rebuild is walked as a    recovery expects K first in the ECO revision
-                level 1 wait behind it, in either order. In     frontier entry of that rebuild and goes before  and the older root first in the base. The same
-                its first 100 cycles a level 3 service          the waiting roots of the other type at its      sequences as model cases.
+E1    medium    In the ECO revision an LCK walk keeps the       No select change, since putting a root ahead    Model:
+                level 1 frontier busy for about 320 cycles (a   of a rebuild's entries would reorder frontier   ``test_rebuild_emptied_root_first_e1`` (both
+                level 0 LCK root with 10 clients at level 1,    entries on the select loop. The order rule is   revisions and arrival orders, with and
+                each with 32 childless clients). LCK root K     stated for roots in the root queues. A root     without the recovery),
+                (service Q) and AIS root A (service P) of       emptied by its type's rebuild is walked as a    ``test_overflow_rebuild_timing_e1``. Bench:
+                level 1 wait behind it, in either order. In     frontier entry of that rebuild and goes before  ``eco_rebuild_race``, ``eco_overflow``, in
+                its first 100 cycles a level 3 service          the waiting roots of the other type at its      both revisions.
                 recovers while no AIS work remains, so an AIS   level, in both revisions. The specification,
                 rebuild starts at once, empties A and pushes P  the interface specification and the change
                 into the level 1 frontier queue. P's clients    description say so, and the overflow case is
@@ -109,12 +110,12 @@ E1    medium    In the ECO revision an LCK walk keeps the       No select change
                 taken while LCK roots are held) holds only if
                 W0 reaches the level before the LCK rebuild's
                 entries do.
-E2    medium    The revisions differ in more than the order of  The interface specification (walk order) and    Bench cases (a) and (b) in both revisions.
-                first descriptors. (a) The walker is busy for   the change description (change, ports) state    Case (a) expects ``IRQ_STATUS`` bit 5 and an
-                150 cycles at level 0. AIS root A1 and then     that where an AIS root and an LCK root of one   AIS rebuild in the ECO revision only. Case (b)
-                LCK roots K1 to K4 (64 clients each) arrive at  level wait together, the revisions can also     expects first LCK descriptors for Q's clients
-                level 1 meanwhile, and AIS roots A2 to A5       differ in which root is dropped as inactive or  and ``LCK_ON`` set and then cleared in the ECO
-                arrive in the 60 cycles after W0 reaches level  emptied by a rebuild, with the first            revision only.
+E2    medium    The revisions differ in more than the order of  The interface specification (walk order) and    Model:
+                first descriptors. (a) The walker is busy for   the change description (change, ports) state    ``test_overflow_differs_by_revision_e2`` (a),
+                150 cycles at level 0. AIS root A1 and then     that where an AIS root and an LCK root of one   ``test_short_lock_differs_by_revision_e2``
+                LCK roots K1 to K4 (64 clients each) arrive at  level wait together, the revisions can also     (b). Bench: ``eco_overflow`` (a),
+                level 1 meanwhile, and AIS roots A2 to A5       differ in which root is dropped as inactive or  ``eco_lock_unlock`` (b), in both revisions.
+                arrive in the 60 cycles after W0 reaches level  emptied by a rebuild, with the first
                 1. The ECO revision still holds A1, so A5       descriptors and walk flags that follow, in
                 finds the AIS queue full, sets ``IRQ_STATUS``   which root queue overflows (``IRQ_STATUS`` bit
                 bit 5 and ``STATUS.ais_rebuild`` and starts an  5, STATUS bits 4 and 5, the rebuild), in how
@@ -131,14 +132,14 @@ E2    medium    The revisions differ in more than the order of  The interface sp
                 state that issued services, walk flags,
                 interrupts and registers are equal in both
                 revisions.
-E3    medium    ``LCK_CMD`` locks service S at level 2 so that  The specification states that a service's       Model case presenting the root in the rebuild
-                its LCK root is presented (``root_valid``) in   active flag is set no later than the cycle in   start cycle, for each type and revision,
-                the cycle in which an LCK rebuild, requested    which its root is presented, so a rebuild that  expecting the walk flag on every enabled
-                by the unlock of service T, starts. The flush   starts in that cycle walks the service. The     client of S and one first descriptor each.
-                drops the root and the flag ends at 0, as the   rebuild section, the change's flag rule and     Bench case sweeping the ``LCK_CMD`` of S over
-                change states. S is walked only if its LCK      the interface table of requests that meet       40 core cycles around the unlock of T, with a
-                active flag is already set when the rebuild     state that a root dropped by the flush at a     cover point on a root and ``start[1]`` in one
-                marks the active services in that cycle.        rebuild start is walked by that rebuild.        cycle and the same expectation.
+E3    medium    ``LCK_CMD`` locks service S at level 2 so that  The specification states that a service's       Model: ``test_root_at_rebuild_start_e3``
+                its LCK root is presented (``root_valid``) in   active flag is set no later than the cycle in   (each type and revision, root in the start
+                the cycle in which an LCK rebuild, requested    which its root is presented, so a rebuild that  cycle and one cycle later). Bench:
+                by the unlock of service T, starts. The flush   starts in that cycle walks the service. The     ``eco_rebuild_race`` (``LCK_CMD`` swept around
+                drops the root and the flag ends at 0, as the   rebuild section, the change's flag rule and     the unlock, cover point on a root in the
+                change states. S is walked only if its LCK      the interface table of requests that meet       start cycle).
+                active flag is already set when the rebuild     state that a root dropped by the flush at a
+                marks the active services in that cycle.        rebuild start is walked by that rebuild.
                 Neither the specification (defect unit,
                 rebuilds) nor the interface specification
                 (requests that meet) orders the two or gives
@@ -146,37 +147,37 @@ E3    medium    ``LCK_CMD`` locks service S at level 2 so that  The specificatio
                 lacking ``LCK_ON`` until the next LCK rebuild,
                 cannot be told from a correct design. An AIS
                 root at an AIS rebuild start is the same case.
-E4    low       An LCK root waits at level 2 while an AIS walk  The specification states what ``CTRL.enable``   Bench case writing ``CTRL.enable`` 0 and 1
-                runs at level 1, and software writes            falling does to root queues, frontier queues,   during the walk above, checking the stated
-                ``CTRL.enable`` 0 and then 1. Neither the       pipeline and walk flags, and the interface      outcome in both revisions and the flag against
-                specification nor the interface specification   specification gives the outcome at the ports.   its queue in every cycle. Formal property on
-                gives the outcome for the walk, the root and    If the disable empties the LCK root queues,     ``oam_walk_roots`` of the ECO revision that
-                frontier queues or the descriptors while the    the flag table gains a row that clears the      each flag equals its queue's nonempty bit,
-                block is disabled. The flag table assumes that  flag in that cycle. The flags stay because the  with reset, enable, rebuild start, pops and
-                an LCK root queue empties only by core reset,   ECO's scope names one LCK-pending flag per      arrivals free, seen failing once with the pop
-                the LCK rebuild start or a pop. If the disable  level, although the select on ``lck_ok`` that   row removed.
+E4    low       An LCK root waits at level 2 while an AIS walk  The specification states what ``CTRL.enable``   Model: ``test_enable_toggled_mid_walk_e4``,
+                runs at level 1, and software writes            falling does to root queues, frontier queues,   ``test_lck_pending_equals_queue_e4``,
+                ``CTRL.enable`` 0 and then 1. Neither the       pipeline and walk flags, and the interface      ``test_flag_check_sees_pop_fault_e4`` (the
+                specification nor the interface specification   specification gives the outcome at the ports.   same run with the pop clear removed fails).
+                gives the outcome for the walk, the root and    If the disable empties the LCK root queues,     Bench: ``eco_enable``, with each flag checked
+                frontier queues or the descriptors while the    the flag table gains a row that clears the      against its queue in every cycle.
+                block is disabled. The flag table assumes that  flag in that cycle. The flags stay because the
+                an LCK root queue empties only by core reset,   ECO's scope names one LCK-pending flag per
+                the LCK rebuild start or a pop. If the disable  level, although the select on ``lck_ok`` that
                 empties the queue, the flag stays 1 over an     the change offers is equal at the ports.
                 empty queue, which the change names as the
                 case that pops an empty queue and corrupts its
                 pointers.
-E5    low       An AIS root at level 3 waits while software     The specification (ECO revision) and the        Model case in which an AIS root and then 16
-                locks level 3 services one at a time, each      interface specification (walk order) state      LCK roots of 64 clients each, 60 cycles apart,
-                with 255 clients (the lists may share words),   that an AIS root waits while LCK roots of its   arrive at level 3 while W0 is busy at level 2,
-                with each ``LCK_CMD`` paced to the walks so     level are pending, as the order rule intends,   expecting the AIS root at the first turn of
-                that the LCK queue of the level neither         until the LCK queue of its level is empty at    level 3 with the LCK queue empty. A variant
-                empties nor overflows. The ECO revision starts  the level's turn or an LCK unlock or overflow   with an LCK unlock after the fourth LCK root
-                the AIS walk only after the last of them, up    holds the LCK roots, and give the bound above.  expects the AIS root at the first turn of
-                to 1,024 root walks of 255 cycles (about                                                        level 3 after the unlock.
+E5    low       An AIS root at level 3 waits while software     The specification (ECO revision) and the        Model: ``test_paced_lck_roots_hold_ais_e5``
+                locks level 3 services one at a time, each      interface specification (walk order) state      (16 paced LCK roots, and an unlock after the
+                with 255 clients (the lists may share words),   that an AIS root waits while LCK roots of its   fourth, in both revisions).
+                with each ``LCK_CMD`` paced to the walks so     level are pending, as the order rule intends,
+                that the LCK queue of the level neither         until the LCK queue of its level is empty at
+                empties nor overflows. The ECO revision starts  the level's turn or an LCK unlock or overflow
+                the AIS walk only after the last of them, up    holds the LCK roots, and give the bound above.
+                to 1,024 root walks of 255 cycles (about
                 261,000 cycles, 0.33 ms), where the base
                 starts it at the next turn of its level. The
                 change calls the delay bounded, but neither
                 the specification nor the interface
                 specification states the bound or that the
                 wait is intended.
-E6    low       By the change's own cell estimate the flag's    The ECO builds each flag's next state as a      Setup at SS in func on the ECO database, with
-                next state is ``root_pop`` of the level's LCK   two-way selection by ``root_pop`` between two   the worst paths to the ``lck_pending`` D pins
-                queue, then the last-pop gate, then the         values formed from flops (the flag cleared by   and to the LCK occupancy D pins listed in the
-                next-state gates with arrival, flush and reset  the one-root bit, or kept, with arrival, flush  ECO run record and slack at least 0.
+E6    low       By the change's own cell estimate the flag's    The ECO builds each flag's next state as a      ECO sign-off ``slack``, setup at SS in
+                next state is ``root_pop`` of the level's LCK   two-way selection by ``root_pop`` between two   ``func``, with the worst paths to the
+                queue, then the last-pop gate, then the         values formed from flops (the flag cleared by   ``lck_pending`` and LCK occupancy D pins in
+                next-state gates with arrival, flush and reset  the one-root bit, or kept, with arrival, flush  the ECO run record.
                 (17 cells for 8 flags), which is two to three   and reset folded in), so ``root_pop`` reaches
                 cells after ``root_pop`` where the change       the D pin through one cell, no deeper than the
                 states one. The select is not shortened where   occupancy's next state. The change states this
@@ -188,10 +189,10 @@ E6    low       By the change's own cell estimate the flag's    The ECO builds e
                 visited test-and-set in W5 is untouched. The
                 change gives no slack for the new endpoint on
                 the loop.
-E7    low       The flags make one ``core_clk`` chain 8 flops   The change's verification lists the checks of   Scan shift simulation and cell count on the
-                longer and add 8 sinks to leaves of a frozen    the ECO database: scan shift simulation         ECO database in ``make signoff``, with hold in
-                clock tree. The limit of 300 cells added or     through every chain at the new lengths, hold    shift and equivalence in the ECO's own
-                moved also counts cells that the legalizer      in shift on the new scan connections,           sign-off run.
+E7    low       The flags make one ``core_clk`` chain 8 flops   The change's verification lists the checks of   Flow checks ``scan shift``, ``eco cell count``
+                longer and add 8 sinks to leaves of a frozen    the ECO database: scan shift simulation         and ``rtl`` on the ECO database. Hold in shift
+                clock tree. The limit of 300 cells added or     through every chain at the new lengths, hold    in the ECO sign-off ``slack``. The frozen clock
+                moved also counts cells that the legalizer      in shift on the new scan connections,           tree and its leaves by ``frozen``.
                 displaces in the region and cells that repair   equivalence of the ECO netlist with the
                 resizes, yet the change only estimates fewer    patched RTL, and a count of cells added,
                 than 100. Its verification lists model and      removed, moved or resized, taken instance by
@@ -204,3 +205,10 @@ E7    low       The flags make one ``core_clk`` chain 8 flops   The change's ver
 The unused arrival tags and the unchanged ``ID`` value, which the change leaves to the review, gave no failing
 case and stay as the change describes them. Finding E4 settles its other point, the flags against a select on
 ``lck_ok``.
+
+The fixes were checked against the frozen RTL. It bears out E1, E2, E3 and E5 as stated. For E3, the defect
+unit loads a service's active flag at the edge that raises ``root_valid``, so a rebuild that starts in that
+cycle walks the service. For E4, ``CTRL.enable`` falling stops W0 but empties no root queue, so the flag keeps
+its value with its queue and the flag table needs no new row. E6 and E7 concern the ECO database and are
+covered by its checks. The formal property that E4 proposes is replaced by the model's check of every flag
+against its queue, seen failing with the pop clear removed, and by the testbench's check in every cycle.

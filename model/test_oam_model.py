@@ -1093,7 +1093,7 @@ def e1_services():
 @pytest.mark.parametrize("revision", REVISIONS)
 @pytest.mark.parametrize("ais_first", [True, False])
 @pytest.mark.parametrize("recovery", [True, False])
-def test_rebuild_emptied_root_goes_first_e1(revision, ais_first, recovery):
+def test_rebuild_emptied_root_first_e1(revision, ais_first, recovery):
     model = Model(revision=revision)
     build(model, e1_services())
     add_endpoint(model, 0, service=20)
@@ -1144,7 +1144,7 @@ def test_rebuild_emptied_root_goes_first_e1(revision, ais_first, recovery):
 
 @pytest.mark.parametrize("revision", REVISIONS)
 @pytest.mark.parametrize("lck_work_left", [True, False])
-def test_overflow_rebuild_against_older_ais_root_e1(revision, lck_work_left):
+def test_overflow_rebuild_timing_e1(revision, lck_work_left):
     model = Model(revision=revision)
     services = {1: (3, [11]), 11: (4, []), 30: (0, [31]), 31: (5, [32]), 32: (6, [])}
     for index in range(5):
@@ -1176,7 +1176,7 @@ def test_overflow_rebuild_against_older_ais_root_e1(revision, lck_work_left):
     assert flags(model, LCK) == {12 + index for index in range(5)} | ({31, 32} if lck_work_left else set())
 
 
-def test_revisions_differ_in_root_overflow_e2():
+def test_overflow_differs_by_revision_e2():
     outcome = {}
     for revision in REVISIONS:
         model = Model(revision=revision)
@@ -1205,7 +1205,7 @@ def test_revisions_differ_in_root_overflow_e2():
     assert outcome == {"base": (False, False), "eco": (True, True)}
 
 
-def test_revisions_differ_in_walk_of_short_lock_e2():
+def test_short_lock_differs_by_revision_e2():
     outcome = {}
     for revision in REVISIONS:
         model = Model(revision=revision)
@@ -1258,7 +1258,7 @@ class RootAtRebuildStart(Model):
 @pytest.mark.parametrize("revision", REVISIONS)
 @pytest.mark.parametrize("kind", [AIS, LCK])
 @pytest.mark.parametrize("after_start", [False, True])
-def test_root_presented_at_rebuild_start_e3(revision, kind, after_start):
+def test_root_at_rebuild_start_e3(revision, kind, after_start):
     model = RootAtRebuildStart(kind, after_start, revision=revision)
     services = {5: (2, [50, 51, 52]), 6: (1, [60]), 60: (2, [])}
     services.update({client: (3, []) for client in (50, 51, 52)})
@@ -1377,11 +1377,11 @@ def drive_flag_against_queue(model_class, seed, operations=400):
 
 
 @pytest.mark.parametrize("seed", range(4))
-def test_lck_pending_equals_queue_nonempty_e4(seed):
+def test_lck_pending_equals_queue_e4(seed):
     drive_flag_against_queue(Model, seed)
 
 
-def test_lck_pending_property_fails_without_pop_clear_e4():
+def test_flag_check_sees_pop_fault_e4():
     with pytest.raises(AssertionError):
         drive_flag_against_queue(PopKeepsFlag, 0)
 
@@ -1402,7 +1402,7 @@ def e5_services():
 
 @pytest.mark.parametrize("revision", REVISIONS)
 @pytest.mark.parametrize("unlock", [False, True])
-def test_paced_lck_roots_hold_ais_root_e5(revision, unlock):
+def test_paced_lck_roots_hold_ais_e5(revision, unlock):
     services = e5_services()
     model = Model(revision=revision)
     build(model, services)
