@@ -183,9 +183,10 @@ job register) are read to their end, and their services are issued, flagged and 
 frontier queues, pending ports, deferred expansion bits and walk flags keep their contents, and a lookup already
 started finishes and pushes its entry. A rebuild that waits to start keeps waiting, and one that runs ends only
 when its work has drained. The descriptor sweep stops, while first descriptors still leave. When ``CTRL.enable``
-rises again, both types are rebuilt as section 7.5 describes. W0 first serves the frontier entries left from
-before, with roots and ports held, and each rebuild then empties its root queues and walks every active root,
-including those whose raise was ignored.
+rises again, both types are rebuilt as section 7.5 describes. In the first enabled cycle W0 can still take one
+pending port or root, because the rebuild requests take effect at the next edge. From then on roots and ports are
+held, W0 serves the frontier entries left from before, and each rebuild then empties its root queues and walks
+every active root, including those whose raise was ignored.
 
 7. Walker
 =========

@@ -106,9 +106,9 @@ service's LCK active flag at the edge that raised ``root_valid``, and the rebuil
 its start cycle. The same holds for an AIS root in the cycle of an AIS rebuild start. A root that arrives one
 cycle after the start is queued, held until the rebuild ends, and then walked from its queue.
 
-``CTRL.enable`` falling empties no queue. W0 stops selecting once the lists already selected have been read,
-roots that arrive are ignored, and each root queue and its flag keep their state until the block is enabled
-again. The change of ``CTRL.enable`` from 0 to
+``CTRL.enable`` falling empties no queue. W0 stops selecting at once while the lists already selected are
+read to their end, roots that arrive are ignored, and each root queue and its flag keep their state until the
+block is enabled again. The change of ``CTRL.enable`` from 0 to
 1 then requests a rebuild of both types, and the LCK rebuild's start clears every flag by row 2. No further
 row is needed.
 
