@@ -55,7 +55,7 @@ set lane    3.0
 
 set stage_one [plan::port_registers enq_in* in]
 set bottom    $core_lly
-set top       [expr {[plan::get north_y] - $halo_y}]
+set top       [expr {[plan::get north_low] - $halo_y}]
 set width     [expr {[plan::area $stage_one] / ($top - $bottom) / $density}]
 set west      [expr {$core_llx + $lane}]
 fence enq_stage_one $stage_one $west [expr {$west + $width}] $bottom $top
@@ -81,6 +81,6 @@ if {[llength $select] == 0} {
 } else {
     set side   [expr {sqrt([plan::area $select] / $density)}]
     set middle [expr {([plan::get north_east] + [plan::get south_west]) / 2}]
-    set top    [expr {[plan::get north_y] - $halo_y}]
+    set top    [expr {[plan::get north_low] - $halo_y}]
     fence walker_select $select [expr {$middle - $side / 2}] [expr {$middle + $side / 2}] [expr {$top - $side}] $top
 }

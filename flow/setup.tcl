@@ -192,9 +192,19 @@ proc plan::compute {} {
         lappend places [list $memory $first $x $north_y $orient]
         set x [expr {$x + $wide + ($orient eq "MY" ? $channel : 0)}]
     }
+    # A stacked pair stands apart by the first common multiple of the row
+    # height and the M4 pitch above 1 um: abutted, the upper macro's lowest
+    # pin (rd_out[0], 48 nm above its edge) leaves a wire no M4 spacing to
+    # the lower macro's obstruction.
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set stack_gap  $row_height
+    while {$stack_gap < 1.0 || abs($stack_gap / $pitch - round($stack_gap / $pitch)) > 1e-6} {
+        set stack_gap [expr {$stack_gap + $row_height}]
+    }
+    set north_low [expr {$north_y - $stack_gap}]
     foreach {top bottom orient} {0 1 MY 2 3 R0} {
         lappend places [list rmep_state $top    $x [expr {$north_y + $tall_small}] $orient]
-        lappend places [list rmep_state $bottom $x $north_y $orient]
+        lappend places [list rmep_state $bottom $x [expr {$north_y - $stack_gap}] $orient]
         set x [expr {$x + $wide_small + ($orient eq "MY" ? $channel : 0)}]
     }
     set north_east $x
@@ -213,6 +223,7 @@ proc plan::compute {} {
     dict set geometry places     $places
     dict set geometry north_east $north_east
     dict set geometry north_y    $north_y
+    dict set geometry north_low  $north_low
     dict set geometry south_west $south_west
     dict set geometry south_top  [expr {$core_lly + $tall}]
     return $geometry

@@ -111,8 +111,10 @@ if {[llength $macros] != 12} {
     fail "[llength $macros] macros, not 12"
 }
 
-# Rows are 84 um tall, give or take the M4 pitch on which macro pins align
+# Rows are 84 um tall, give or take the M4 pitch on which macro pins align.
+# The stacked rmep_state pairs stand 2.16 um apart and reach that far lower.
 set row_height 84.0
+set stack_gap  2.16
 set pitch_m4   [um [[$tech findLayer M4] getPitch]]
 set north_east [um [$core xMin]]
 set south_west [um [$core xMax]]
@@ -121,7 +123,7 @@ foreach inst $macros {
     set box    [$inst getBBox]
     set orient [$inst getOrient]
     if {[regexp {u_(rmep_cfg|rmep_state)_\d} $name]} {
-        if {[um [$core yMax]] - [um [$box yMin]] > $row_height + $pitch_m4} {
+        if {[um [$core yMax]] - [um [$box yMin]] > $row_height + $stack_gap + $pitch_m4} {
             fail "$name is not in the 84 um row along the north edge"
         }
         set north_east [expr {max($north_east, [um [$box xMax]])}]
@@ -137,6 +139,21 @@ foreach inst $macros {
         fail "$name is $orient; the rows use R0 and MY only"
     }
 }
+# Stacked macros must not abut: the upper one's lowest pin lies 48 nm above
+# its edge, too close for an M4 wire beside the lower one's obstruction
+foreach upper $macros {
+    foreach lower $macros {
+        set a [$upper getBBox]
+        set b [$lower getBBox]
+        if {$upper eq $lower || [$a xMin] != [$b xMin] || [$a yMin] <= [$b yMin]} {
+            continue
+        }
+        if {[um [$a yMin]] - [um [$b yMax]] < 1.0} {
+            fail "[$upper getName] stands [format %.2f [expr {[um [$a yMin]] - [um [$b yMax]]}]] um above [$lower getName]; stacked macros need 1 um"
+        }
+    }
+}
+
 if {$north_east > $south_west} {
     fail [format "north row (to %.1f um) and south row (from %.1f um) overlap west to east" $north_east $south_west]
 }
