@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-set pitch 30.0
+set pitch 25.0
 set pad   16.0
 set die_width  [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
