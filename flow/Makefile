@@ -18,6 +18,9 @@ LOGS      = $(BUILD)/logs/asap7/hibiscus_oam/base
 REPORTS   = $(BUILD)/reports/asap7/hibiscus_oam/base
 
 NUM_CORES := 8
+
+# Detailed route grew to 46.8 GB at 8 threads in route_02
+ROUTE_CORES := 6
 export TMPDIR := /tmp
 
 # ----------------------------------------------------------------------------
@@ -163,7 +166,7 @@ route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@ $(RESULTS)/5_route.sdc
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------
 # Final database, extraction, reports and GDS

@@ -12,8 +12,10 @@
 # 0.25 on M2 to M4 and 0.15 above ended with 107 overflows, all on the
 # horizontal layers (72 on M4, 20 on M6, 14 on M2), since the die is wide
 # and the enqueue bus runs west to east; M5 and M7 were 35% and 6% used.
-# The upper horizontal layers therefore keep less.
-set_global_routing_layer_adjustment M2 0.30
+# The upper horizontal layers therefore keep less. In route_02, at 0.30 on
+# M2, the first detailed route pass still left 29,482 of its 54,179 markers
+# on M2 (14,907 end-of-line keep-outs), so M2 alone keeps 0.40.
+set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
