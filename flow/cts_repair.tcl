@@ -34,7 +34,10 @@ proc ::nearest_leaf_net {clock x y {suffix _regs}} {
 }
 
 # Each SRAM then gets a leaf buffer of its own just outside its clock pin, so
-# that no leaf net carries a memory's clock pin across the die.
+# that no leaf net carries a memory's clock pin across the die. The resizer
+# inserts the buffers once every pin is on its net and the parasitics are
+# estimated again.
+set ::sram_buffers {}
 foreach entry $::sram_clock_pins {
     lassign $entry iterm clock
     set inst [$iterm getInst]
@@ -54,12 +57,18 @@ foreach entry $::sram_clock_pins {
     } else {
         set buffer_x [expr {([$box xMax] + 3000) / 1000.0}]
     }
-    set name [string map {. _} [lindex [split [$inst getName] /] 0]]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [get_pins [$inst getName]/clk]] \
-        -location [list $buffer_x [expr {$y / 1000.0}]] \
-        -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
-    puts [format "cts: %s/clk on its own buffer at (%.1f, %.1f), fed from %s %.1f um away" \
-              [$inst getName] $buffer_x [expr {$y / 1000.0}] [$net getName] [expr {$distance / 1000.0}]]
+    lappend ::sram_buffers [list [$inst getName] $buffer_x [expr {$y / 1000.0}]]
+    puts [format "cts: %s/clk on %s, driver %.1f um away" [$inst getName] [$net getName] [expr {$distance / 1000.0}]]
+}
+
+estimate_parasitics -placement
+foreach entry $::sram_buffers {
+    lassign $entry name buffer_x buffer_y
+    set suffix [string map {. _} $name]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+        -location [list $buffer_x $buffer_y] \
+        -buffer_name clkbuf_sram_$suffix -net_name clknet_sram_$suffix
+    puts [format "cts: %s/clk on its own buffer at (%.1f, %.1f)" $name $buffer_x $buffer_y]
 }
 
 # Long leaf wires to the SRAMs get buffers
