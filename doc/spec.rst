@@ -413,6 +413,42 @@ mode, which is correct because the resets are static there. No other path is los
 the four synchronizer first stages, which see only the reset pins in test mode, are the only endpoints that
 leave the check, and their scan inputs stay timed.
 
+10.4 Clock tree
+---------------
+
+Each clock enters on the south edge, where a ``BUFx12f`` just inside the core drives the tree's root. The tree
+builder places the root buffer near the middle of its sinks and builds a balanced tree of ``BUFx4`` to
+``BUFx12`` (LVT) on M2 to M7, sized with M5's resistance and capacitance from the fitted wire model
+(``flow/layer_rc.tcl``). The builder makes two trees from the root of ``core_clk``: one to the free registers,
+whose leaves it clusters by itself (30 sinks within 50 um in ``route_02``), and one to the clock gates, below
+each of which a small tree of its own is built. The builder balances the two at the root with delay buffers.
+
+The leaves are sized from the clock slew limit of 60 ps at TT. On ``route_02``, timed with sign-off's TT
+parasitics, leaf nets driven by a ``BUFx8`` with about 8 sinks gave the slews in the table below.
+
+===========================  ========  =====================  =====================
+Leaf half perimeter          Nets      Median slew at TT      90th percentile
+===========================  ========  =====================  =====================
+Up to 20 um                  1,060     14.9 ps                17.6 ps
+20 to 40 um                  574       22.4 ps                28.4 ps
+40 to 60 um                  276       30.0 ps                40.0 ps
+60 to 90 um                  356       47.9 ps                82.8 ps
+90 to 140 um                 203       58.8 ps                116.9 ps
+===========================  ========  =====================  =====================
+
+Every one of the 192 leaves over 60 ps hung below a clock gate. The registers of one gate (a visited word, a
+walk flag word, a frontier slot) are spread across the walker by their data, up to 137 um, and a gate's own
+small tree then had leaves of 80 to 120 um. Each clock gate whose registers span more than 50 um (half
+perimeter) is therefore cloned before the tree is built. Its registers are halved along the wider side at the
+median until each cluster spans 50 um or less, and each cluster gets a copy of the gate at its centre, with
+the same enable, test enable and clock. The function is unchanged, and the gated branch then ends in a short
+leaf beside its registers, which also brings its insertion delay near that of the free registers.
+
+The SRAM clock pins are taken off the net before the tree is built, since the builder would give the memories a
+tree of their own, clocked well ahead of the registers. After the tree each pin is driven by a ``BUFx8`` of its
+own, 3 um outside the macro's pin edge, which is fed from the nearest leaf net of the register tree. An SRAM is
+then clocked one buffer later than the registers beside it.
+
 11. Floorplan
 =============
 
@@ -445,8 +481,39 @@ change.
 The enqueue bus enters on the west edge and leaves on the east edge, its pins spread along each edge, and routes
 on M6, with M4 where needed, over the macros where it must. Its two stages stand in columns near each edge, so
 that each segment meets its budget. North pins lie east of the north macro row, south pins over the descriptor
-builder and register port. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the logic
-and macros (whose supply pins are on M4), and an M8 and M9 mesh fed from bumps on a 50 um grid.
+builder and register port. Signals use M1 to M7.
+
+The ``rmep_state`` macros stand in two columns of two. The macros of a column stand 2.16 um apart, the first
+common multiple of the row height (0.27 um) and the M4 pitch above 1 um, because the lowest pin of a 256x64
+macro lies 48 nm above its edge and an abutted neighbour's obstruction would leave its M4 wire closer than the
+spacing rule.
+
+11.1 Power grid and feed
+------------------------
+
+The grid is given in the table below. The macros' supply pins are M4 bars, which the M5 straps cross.
+
+=======  ===============  ==========  =================================================
+Layer    Width            Pitch       Use
+=======  ===============  ==========  =================================================
+M1, M2   0.018 um         0.54 um     rails along the rows
+M5       0.12 um          5.4 um      straps over logic and macros, vias to the M4 bars
+M6       0.288 um         5.4 um      straps
+M7       0.544 um         21.6 um     joins M6 to the mesh
+M8, M9   1.6 um           10.8 um     mesh, VDD and VSS alternating
+=======  ===============  ==========  =================================================
+
+VDD and VSS bumps alternate on one checkerboard over the die, 12 by 7 sites of 24.7 by 26.5 um, so each rail
+has 42 bumps and every edge has bumps of both rails within half a site. A bump's 16 um pad covers one or two M9
+straps of its rail, which gives 62 feed points on VDD and 59 on VSS. At the workload's 113.7 mW (2.07 W/mm2)
+the block draws 162 mA, or about 4 mA a bump.
+
+The specification's 2% (14 mV at 0.7 V) applies to the drop from the feed points to any supply pin in the
+block, with the feed points held ideal. The package and the chip's grid down to the bumps are outside the block
+and are budgeted at the chip level. A first layout with the rails on offset 50 um grids (VDD 40 feed points,
+VSS 18, none of VSS within 25 um of the south edge) dropped 2.30% on VDD and 4.37% on VSS, and a 30 um
+checkerboard 2.15% and 2.33%. The 25 um checkerboard gives 1.60% on both rails (run ``ir`` on the layout of
+``route_02``), the worst VDD point at the ``svc_tab_1`` macro and the worst VSS point at the west edge.
 
 12. Timing budget
 =================

@@ -39,7 +39,7 @@ foreach {corner process} {slow SS fast FF typ TT} {
 
 set clock_tree_built 1
 read_sdc constraints/hibiscus_oam.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/layer_rc.tcl
 
 # Parasitics: with SPEF_DIR set, its SS.spef, FF.spef and TT.spef for the
 # slow, fast and typical corners (as a sign-off run writes them); else
