@@ -71,7 +71,7 @@ OPENROAD = cd $(ROOT) && FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(RESULTS) OUTLINE_FIL
 STAMPS = $(BUILD)/stamps
 STAMP  = python3 $(FLOW_DIR)/stamp.py --root $(ROOT) --config $(FLOW_DIR)/config.mk
 
-SYNTH_INPUTS     = $(VERILOG_FILES) $(SDC) $(FLOW_DIR)/synth.mk
+SYNTH_INPUTS     = $(VERILOG_FILES) $(SDC) $(FLOW_DIR)/synth.mk $(FLOW_DIR)/synth_keep.tcl
 FLOORPLAN_INPUTS = $(OUTLINE) $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS     = $(addprefix $(FLOW_DIR)/,place.tcl layer_rc.tcl)
 CTS_INPUTS       = $(addprefix $(FLOW_DIR)/,cts.tcl cts_repair.tcl) $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
