@@ -1,5 +1,5 @@
 diff --git a/tb/hibiscus_oam_tb.sv b/tb/hibiscus_oam_tb.sv
-index 4cb63b9..0786417 100644
+index 4cb63b9..085466c 100644
 --- a/tb/hibiscus_oam_tb.sv
 +++ b/tb/hibiscus_oam_tb.sv
 @@ -78,9 +78,6 @@ module hibiscus_oam_tb;
@@ -80,8 +80,8 @@ index 4cb63b9..0786417 100644
        end
 +
 +      // The ECO revision takes the four LCK roots of a level ahead of its AIS roots. Level 0's
-+      // first five roots reach the stalled job registers and word slots as they arrive, and its
-+      // last three wait in LCK-first order already, so level 0 keeps arrival order in both.
++      // first six roots reach the stalled job registers and word slots as they arrive, and its
++      // last two (K A) wait in LCK-first order already, so level 0 keeps arrival order in both.
 +      foreach (arrival_service[k]) begin
 +        if (!eco_revision || level == 0 || arrival_type[k] == WALK_LCK) begin
 +          expected_service.push_back(arrival_service[k]);
@@ -104,7 +104,7 @@ index 4cb63b9..0786417 100644
      ais_expected = walk_reach(WALK_AIS, 64'd1, '0);
      lck_expected = '0;
      for (int level = 0; level < 8; level++) begin
-@@ -3990,6 +4011,612 @@ module hibiscus_oam_tb;
+@@ -3990,6 +4011,640 @@ module hibiscus_oam_tb;
      check_flags(WALK_AIS, walk_reach(WALK_AIS, '0, active), "only service 997 failed");
    endtask
  
@@ -125,14 +125,14 @@ index 4cb63b9..0786417 100644
 +    join_none
 +  endtask
 +
-+  // First descriptors of services first to last, of either type, in the order given
-+  task automatic check_service_order(input int first, input int last, input int expected[$], input string what);
++  // First descriptors of a set of services, of either type, in the order given
++  task automatic check_service_order(input logic [1023:0] services, input int expected[$], input string what);
 +    int    seen[$];
 +    string seen_text;
 +    string expected_text;
 +    bit    same;
 +    foreach (first_order_service[i]) begin
-+      if (first_order_service[i] >= first && first_order_service[i] <= last) begin
++      if (services[first_order_service[i]]) begin
 +        seen.push_back(first_order_service[i]);
 +      end
 +    end
@@ -149,8 +149,7 @@ index 4cb63b9..0786417 100644
 +      expected_text = $sformatf("%s %0d", expected_text, expected[i]);
 +    end
 +    if (!same) begin
-+      fail($sformatf("%s: first descriptors of services %0d to %0d:%s, expected%s", what, first, last, seen_text,
-+                     expected_text));
++      fail($sformatf("%s: first descriptors%s, expected%s", what, seen_text, expected_text));
 +    end
 +  endtask
 +
@@ -193,7 +192,8 @@ index 4cb63b9..0786417 100644
 +  endtask
 +
 +  // --------------------------------------------------------------------------
-+  // eco_order: both arrival orders, with and without frontier entries waiting
++  // eco_order: both arrival orders, with and without frontier entries waiting,
++  // and a full LCK queue behind an older AIS root
 +  // --------------------------------------------------------------------------
 +
 +  task automatic test_eco_order();
@@ -208,9 +208,12 @@ index 4cb63b9..0786417 100644
 +    watchdog_ns = 4.0e5;
 +    start_block();
 +
-+    test_stage = "AIS root 100 and LCK root 101 at level 3, stall port 1";
++    test_stage = "AIS root 100 and LCK roots 101 and 104 to 106 at level 3, stall port 1";
 +    write_root(100, 3, 10, 110, 2, WALK_AIS);
 +    write_root(101, 3, 11, 112, 2, WALK_LCK);
++    for (int k = 0; k < 3; k++) begin
++      write_root(104 + k, 3, 14 + k, 135 + k, 1, WALK_LCK);
++    end
 +    write_root_endpoint(20, 100, 3);
 +    write_stall_port();
 +
@@ -270,7 +273,7 @@ index 4cb63b9..0786417 100644
 +        append_run(order, 110, 2);
 +        append_run(order, 112, 2);
 +      end
-+      check_service_order(110, 117, order, "level 3 walks");
++      check_service_order(service_set(110, 8), order, "level 3 walks");
 +
 +      lck_command(101, 1'b0);
 +      restart_endpoint(20);
@@ -279,6 +282,40 @@ index 4cb63b9..0786417 100644
 +      check_flags(WALK_AIS, '0, "roots cleared");
 +      check_flags(WALK_LCK, '0, "roots cleared");
 +    end
++
++    test_stage = "AIS root, then four LCK roots that fill their queue at level 3";
++    reg_write(REG_IRQ_STATUS, 32'h7F);
++    clear_first_counts();
++    desc_ready_mode = 0;
++    set_ports(~(64'd1 << 1));
++    core_wait(100);
++    ais_root(20);
++    core_wait(50);
++    lck_command(101, 1'b1);
++    for (int k = 0; k < 3; k++) begin
++      core_wait(20);
++      lck_command(104 + k, 1'b1);
++    end
++    core_wait(100);
++    desc_ready_mode = 1;
++    wait_walks_idle("full LCK queue at level 3");
++
++    roots = '0;
++    roots[100] = 1'b1;
++    ais_expected = walk_reach(WALK_AIS, 64'd1 << 1, roots);
++    check_first_counts(WALK_AIS, ais_expected, "AIS walks");
++    check_first_counts(WALK_LCK, service_set(112, 2) | service_set(135, 3), "LCK walks");
++    order.delete();
++    if (!eco_revision) begin
++      append_run(order, 110, 2);
++    end
++    append_run(order, 112, 2);
++    append_run(order, 135, 3);
++    if (eco_revision) begin
++      append_run(order, 110, 2);
++    end
++    check_service_order(service_set(110, 4) | service_set(135, 3), order, "full LCK queue at level 3");
++    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h20, "no root overflow with four LCK roots");
 +  endtask
 +
 +  // --------------------------------------------------------------------------
@@ -374,7 +411,7 @@ index 4cb63b9..0786417 100644
 +        append_run(order, 234, 2);
 +        append_run(order, 232, 2);
 +      end
-+      check_service_order(232, 235, order, "level 1 walks");
++      check_service_order(service_set(232, 4), order, "level 1 walks");
 +
 +      lck_command(200, 1'b0);
 +      lck_command(231, 1'b0);
@@ -438,14 +475,13 @@ index 4cb63b9..0786417 100644
 +  endtask
 +
 +  // --------------------------------------------------------------------------
-+  // eco_overflow: an LCK queue that fills, or overflows, while an AIS root waits
++  // eco_overflow: root queues that overflow while roots of the other type wait
 +  // --------------------------------------------------------------------------
 +
 +  task automatic test_eco_overflow();
 +    int            order[$];
 +    logic [1023:0] roots;
 +    logic [1023:0] ais_expected;
-+    logic [1023:0] lck_expected;
 +
 +    watchdog_ns = 8.0e5;
 +    start_block();
@@ -477,54 +513,46 @@ index 4cb63b9..0786417 100644
 +    enable_block();
 +    wait_walks_idle("enable");
 +
-+    for (int round = 0; round < 2; round++) begin
-+      test_stage = $sformatf("AIS root, then %0d LCK roots at level 4 behind a stalled walk", 4 + round);
-+      reg_write(REG_IRQ_STATUS, 32'h7F);
-+      clear_first_counts();
-+      desc_ready_mode = 0;
-+      set_ports(~(64'd1 << 1));
-+      core_wait(100);
-+      ais_root(24);
-+      core_wait(50);
-+      for (int k = 0; k < 4 + round; k++) begin
-+        lck_command(310 + k, 1'b1);
-+        core_wait(20);
-+      end
-+      core_wait(100);
-+      desc_ready_mode = 1;
-+      wait_walks_idle("roots at level 4");
-+
-+      roots = '0;
-+      roots[300] = 1'b1;
-+      ais_expected = walk_reach(WALK_AIS, 64'd1 << 1, roots);
-+      lck_expected = service_set(320, 4 + round);
-+      check_first_counts(WALK_AIS, ais_expected, "AIS walks");
-+      check_first_counts(WALK_LCK, lck_expected, "LCK walks");
-+      check_flags(WALK_AIS, ais_expected, "AIS walks");
-+      check_flags(WALK_LCK, lck_expected, "LCK walks");
-+
-+      // A fifth LCK root overflows, and the LCK rebuild walks every locked service as a frontier
-+      // entry of level 4, ahead of the waiting AIS root in both revisions
-+      order.delete();
-+      if (round == 0 && !eco_revision) begin
-+        append_run(order, 301, 2);
-+        append_run(order, 320, 4);
-+      end else begin
-+        append_run(order, 320, 4 + round);
-+        append_run(order, 301, 2);
-+      end
-+      check_service_order(301, 324, order, "level 4 walks");
-+      reg_expect(REG_IRQ_STATUS, (round == 1) ? 32'h20 : 32'h0, 32'h20, "IRQ_STATUS root overflow");
-+
-+      for (int k = 0; k < 4 + round; k++) begin
-+        lck_command(310 + k, 1'b0);
-+      end
-+      restart_endpoint(24);
-+      set_ports('1);
-+      wait_walks_idle("level 4 roots cleared");
-+      check_flags(WALK_AIS, '0, "level 4 roots cleared");
-+      check_flags(WALK_LCK, '0, "level 4 roots cleared");
++    // The fifth LCK root overflows, and the LCK rebuild walks every locked service as a frontier
++    // entry of level 4, ahead of the waiting AIS root in both revisions, since the stalled walker
++    // reaches level 4 only after the rebuild has pushed them
++    test_stage = "AIS root, then five LCK roots at level 4 behind a stalled walk";
++    reg_write(REG_IRQ_STATUS, 32'h7F);
++    clear_first_counts();
++    desc_ready_mode = 0;
++    set_ports(~(64'd1 << 1));
++    core_wait(100);
++    ais_root(24);
++    core_wait(50);
++    for (int k = 0; k < 5; k++) begin
++      lck_command(310 + k, 1'b1);
++      core_wait(20);
 +    end
++    core_wait(100);
++    desc_ready_mode = 1;
++    wait_walks_idle("roots at level 4");
++
++    roots = '0;
++    roots[300] = 1'b1;
++    ais_expected = walk_reach(WALK_AIS, 64'd1 << 1, roots);
++    check_first_counts(WALK_AIS, ais_expected, "AIS walks");
++    check_first_counts(WALK_LCK, service_set(320, 5), "LCK walks");
++    check_flags(WALK_AIS, ais_expected, "AIS walks");
++    check_flags(WALK_LCK, service_set(320, 5), "LCK walks");
++    order.delete();
++    append_run(order, 320, 5);
++    append_run(order, 301, 2);
++    check_service_order(service_set(301, 2) | service_set(320, 5), order, "level 4 walks");
++    reg_expect(REG_IRQ_STATUS, 32'h20, 32'h20, "IRQ_STATUS root overflow at level 4");
++
++    for (int k = 0; k < 5; k++) begin
++      lck_command(310 + k, 1'b0);
++    end
++    restart_endpoint(24);
++    set_ports('1);
++    wait_walks_idle("level 4 roots cleared");
++    check_flags(WALK_AIS, '0, "level 4 roots cleared");
++    check_flags(WALK_LCK, '0, "level 4 roots cleared");
 +
 +    // The LCK walks keep W0 at level 1 for about 256 cycles. In the ECO revision AIS root 330
 +    // waits all that time, so the fourth AIS root behind it overflows its queue, while the
@@ -643,7 +671,7 @@ index 4cb63b9..0786417 100644
 +      append_run(order, 577, 2);
 +      append_run(order, 580, 2);
 +    end
-+    check_service_order(577, 581, order, "level 2 walks after the enable");
++    check_service_order(service_set(577, 2) | service_set(580, 2), order, "level 2 walks after the enable");
 +  endtask
 +
 +  // --------------------------------------------------------------------------
@@ -710,14 +738,14 @@ index 4cb63b9..0786417 100644
 +      append_run(order, 602, 2);
 +    end
 +    append_run(order, 610, 100);
-+    check_service_order(602, 709, order, "level 2 walks");
++    check_service_order(service_set(602, 2) | service_set(610, 100), order, "level 2 walks");
 +    reg_expect(REG_STATUS, 32'h0, 32'h3C, "STATUS idle");
 +  endtask
 +
  
    // Each test runs in its own process
    initial begin : run_workload
-@@ -4088,10 +4715,51 @@ module hibiscus_oam_tb;
+@@ -4088,10 +4743,51 @@ module hibiscus_oam_tb;
      end
    end
  
@@ -770,7 +798,7 @@ index 4cb63b9..0786417 100644
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -4134,6 +4802,8 @@ module hibiscus_oam_tb;
+@@ -4134,6 +4830,8 @@ module hibiscus_oam_tb;
      end
      trace_record = $test$plusargs("record");
      verbose      = $test$plusargs("verbose");
