@@ -9,9 +9,9 @@ hibiscus_oam design review
 1. Scope
 ========
 
-The plan was reviewed before design work by engineers who had only the requirements and the plan, one for
-ordinary operation, one for limits, errors and mode changes, and one for budgets. A second reading of the plan
-added cases S1 to S5. Each row below gives the failing case, its severity, the fix that the specification now
+The plan was reviewed before design work from the requirements and the plan alone, in three separate readings:
+one worked ordinary operation through it, one its limits, errors and mode changes, and one recomputed its area,
+pin and timing budgets. A second reading of the plan added cases S1 to S5. Each row below gives the failing case, its severity, the fix that the specification now
 states, and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 2. Findings
