@@ -2,7 +2,7 @@
 # bumps.tcl    power feed points under the bumps, for the IR analysis
 # ----------------------------------------------------------------------------
 
-# VDD and VSS bumps alternate on one checkerboard over the die, about 30 um
+# VDD and VSS bumps alternate on one checkerboard over the die, about 25 um
 # apart, so both rails have the same number of bumps and each edge has bumps
 # of both rails within half a pitch. A bump's pad is 16 um wide, so each M9
 # strap of its net under the pad is fed at the bump's height. Writes the
