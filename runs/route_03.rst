@@ -65,3 +65,25 @@ buffers: a level-6 ``BUFx8`` of the register tree drives 16 to 26 leaf buffers o
 does not separate register pins from the other tree pins, so how many of the 160 are register clock pins was
 not read at this stage. The tree builder's last branch level needs stronger or more buffers, which is the
 next change to the tree.
+
+3. Clock tree trials on the placement
+=====================================
+
+Four trials of the tree builder alone, on the placed database of ``route_03`` with the fitted wire model,
+counted the clock buffer inputs over 75 ps at SS (the slow-corner equivalent of 60 ps at TT). None reached
+the cause, which is the fanout of the register tree's last branch level (16 to 26 leaf buffers on one
+``BUFx8``).
+
+=============================================  ==============  =================  ============
+Builder options added                          Clock buffers   Inputs over 75 ps  Worst (ps)
+=============================================  ==============  =================  ============
+none (as in the flow)                          3,582           180                174.3
+``configure_cts_characterization -max_slew``   3,582           180                174.3
+``-tree_buf BUFx12``                           3,582           180                174.3
+``-distance_between_buffers 40``               3,548           135                178.8
+``-distance_between_buffers 25`` and 25 um     4,830           172                174.3
+branching point buffers
+=============================================  ==============  =================  ============
+
+The next change to the tree is therefore at its last branch level: more H-tree levels over the register
+clusters, or leaf clusters grouped under an added buffer level, judged again at the tree.
