@@ -31,8 +31,8 @@
 #                    library setup time
 #   hold             capture clock delay less data delay, plus hold time
 #   clock to output  output arrival after the launch edge
-# The model's flat clock to output at the minimum is listed beside it, not
-# judged: the model holds only the maximum. Ports whose worst path ends on a
+# The flat clock to output at the minimum is listed beside it, not judged,
+# since the model holds only the maximum. Ports whose worst path ends on a
 # path delay (the resets' bound to their synchronizers) have no check to
 # compare and are listed as such.
 

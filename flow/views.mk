@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# views.mk    hand-off views of a revision and their checks
+# ----------------------------------------------------------------------------
+
+# Included by flow/Makefile, or run alone as make -f flow/views.mk. Run from
+# anywhere:
+#   make -C flow views                 views of the base revision, then checks
+#   make -C flow views VARIANT=eco     views of the ECO revision
+#   make -C flow views-check           the checks again on built views
+# VIEWS_RESULTS names another results folder, VIEWS_PARASITICS another
+# folder of sign-off's SS, TT and FF extractions.
+
+FLOW_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT     ?= $(abspath $(FLOW_DIR)/..)
+BUILD    ?= $(ROOT)/build/flow
+
+VARIANT          ?= base
+VIEWS_RESULTS    ?= $(BUILD)/results/asap7/hibiscus_oam/$(VARIANT)
+VIEWS_DIR        ?= $(ROOT)/build/views/$(VARIANT)
+VIEWS_PARASITICS ?= $(ROOT)/build/signoff/$(if $(filter base,$(VARIANT)),full,$(VARIANT))/parasitics
+VIEWS_THREADS    ?= 3
+VIEWS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+
+VIEWS_CORNERS = SS TT FF
+VIEWS_NAME    = hibiscus_oam
+
+# The results are named through "/./", so that the flow's own rules for them
+# never run from here: the views read a revision's results and rebuild none.
+VIEWS_IN = $(VIEWS_RESULTS)/.
+VIEWS_DB = $(VIEWS_IN)/6_final.odb
+
+VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_SCRIPTS  = $(ROOT)/scripts
+VIEWS_WORK     = $(VIEWS_DIR)/work
+VIEWS_CHECKS   = $(VIEWS_DIR)/checks
+
+# A step runs from the root with its log in LOG.log, of which the faults
+# and the last line are printed
+define views_run
+	mkdir -p $(dir $(2))
+	cd $(ROOT) && $(1) > $(2).log 2>&1; status=$$?; \
+	grep '^fault:' $(2).log | head -n 10; tail -n 1 $(2).log; exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Parasitics: sign-off's extraction of each corner, else the flow's
+# ----------------------------------------------------------------------------
+
+# ASAP7's extraction rules hold one corner, so the flow's 6_final.spef then
+# stands for all three. MANIFEST names the source.
+VIEWS_SPEF_SOURCE := $(if $(filter 3,$(words $(wildcard $(addprefix $(VIEWS_PARASITICS)/,$(addsuffix .spef,$(VIEWS_CORNERS)))))),signoff,flow)
+
+ifeq ($(VIEWS_SPEF_SOURCE),signoff)
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_PARASITICS)/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+else
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_IN)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+endif
+
+# ----------------------------------------------------------------------------
+# GDS, netlist, LEF, pin order
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_IN)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEWS_NAME).v: $(VIEWS_IN)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_DB) $(VIEWS_SCRIPTS)/write_views_lef.tcl
+	$(call views_run,OUT=$@ $(VIEWS_OPENROAD) -db $(VIEWS_DB) $(VIEWS_SCRIPTS)/write_views_lef.tcl,$(VIEWS_WORK)/lef)
+
+$(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv: $(VIEWS_DB) $(VIEWS_SCRIPTS)/pin_order.tcl
+	$(call views_run,OUT=$@ $(VIEWS_OPENROAD) -db $(VIEWS_DB) $(VIEWS_SCRIPTS)/pin_order.tcl,$(VIEWS_WORK)/pins)
+
+# ----------------------------------------------------------------------------
+# SDC by mode, and the functional SDC that the model is written from
+# ----------------------------------------------------------------------------
+
+VIEWS_SDC_INPUTS = $(wildcard $(ROOT)/constraints/*.sdc) $(VIEWS_SCRIPTS)/write_views_sdc.tcl
+
+$(VIEWS_DIR)/$(VIEWS_NAME).%.sdc: $(VIEWS_SDC_INPUTS)
+	tclsh $(VIEWS_SCRIPTS)/write_views_sdc.tcl $(ROOT)/constraints/$(VIEWS_NAME).$*.sdc $@
+
+$(VIEWS_WORK)/$(VIEWS_NAME).func.model.sdc: $(VIEWS_SDC_INPUTS)
+	tclsh $(VIEWS_SCRIPTS)/write_views_sdc.tcl $(ROOT)/constraints/$(VIEWS_NAME).func.sdc $@ \
+	  -strip set_driving_cell -strip set_load
+
+# ----------------------------------------------------------------------------
+# Liberty models, one corner a session
+# ----------------------------------------------------------------------------
+
+$(VIEWS_WORK)/slews_%.tsv: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_DIR)/$(VIEWS_NAME).func.sdc \
+                           $(VIEWS_SCRIPTS)/write_views_slews.tcl
+	$(call views_run,DB=$(VIEWS_DB) CORNER=$* SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.spef \
+	  SDC=$(VIEWS_DIR)/$(VIEWS_NAME).func.sdc OUT=$@ \
+	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/write_views_slews.tcl,$(VIEWS_WORK)/slews_$*)
+
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_WORK)/$(VIEWS_NAME).func.model.sdc \
+                                  $(VIEWS_WORK)/slews_%.tsv $(VIEWS_SCRIPTS)/write_views_model.tcl
+	$(call views_run,DB=$(VIEWS_DB) CORNER=$* SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.spef \
+	  SDC=$(VIEWS_WORK)/$(VIEWS_NAME).func.model.sdc SLEWS=$(VIEWS_WORK)/slews_$*.tsv OUT=$@ \
+	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/write_views_model.tcl,$(VIEWS_WORK)/model_$*)
+
+# Kept for the record, though only the models read them
+.SECONDARY: $(VIEWS_WORK)/$(VIEWS_NAME).func.model.sdc $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/slews_$(corner).tsv)
+
+# ----------------------------------------------------------------------------
+# All views
+# ----------------------------------------------------------------------------
+
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.gds .v .lef .pins.tsv .func.sdc .shift.sdc) \
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef)
+
+$(VIEWS_DIR)/MANIFEST: $(VIEWS_FILES)
+	{ printf 'revision\t%s\nresults\t%s\nparasitics\t%s\n' $(VARIANT) $(VIEWS_RESULTS) \
+	    '$(if $(filter signoff,$(VIEWS_SPEF_SOURCE)),sign-off extraction in $(VIEWS_PARASITICS),flow extraction 6_final.spef for every corner)'; \
+	  cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_FILES)); } > $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Checks, each against the database that wrote the views
+# ----------------------------------------------------------------------------
+
+VIEWS_PASSES = $(addprefix $(VIEWS_CHECKS)/,gds.pass netlist.pass lef.pass pins.pass func_sdc.pass shift_sdc.pass \
+                                            $(foreach corner,$(VIEWS_CORNERS),liberty_$(corner).pass))
+
+$(VIEWS_CHECKS)/gds.pass: $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv \
+                          $(VIEWS_SCRIPTS)/check_views_gds.py
+	cmp $(VIEWS_IN)/6_final.gds $(VIEWS_DIR)/$(VIEWS_NAME).gds
+	$(call views_run,$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/check_views_gds.py $(VIEWS_DIR)/$(VIEWS_NAME).gds \
+	  $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt,$(VIEWS_CHECKS)/gds)
+	touch $@
+
+$(VIEWS_CHECKS)/netlist.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_SCRIPTS)/check_views_netlist.tcl
+	$(call views_run,NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_OPENROAD) -db $(VIEWS_DB) \
+	  $(VIEWS_SCRIPTS)/check_views_netlist.tcl,$(VIEWS_CHECKS)/netlist)
+	touch $@
+
+$(VIEWS_CHECKS)/lef.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_SCRIPTS)/check_views_lef.tcl
+	$(call views_run,LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_OPENROAD) -db $(VIEWS_DB) \
+	  $(VIEWS_SCRIPTS)/check_views_lef.tcl,$(VIEWS_CHECKS)/lef)
+	touch $@
+
+$(VIEWS_CHECKS)/pins.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv $(VIEWS_DIR)/$(VIEWS_NAME).lef \
+                           $(VIEWS_SCRIPTS)/check_views_pins.tcl
+	$(call views_run,TABLE=$(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef \
+	  $(VIEWS_OPENROAD) -db $(VIEWS_DB) $(VIEWS_SCRIPTS)/check_views_pins.tcl,$(VIEWS_CHECKS)/pins)
+	touch $@
+
+$(VIEWS_CHECKS)/%_sdc.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).%.sdc $(VIEWS_SCRIPTS)/check_views_sdc.tcl
+	$(call views_run,DB=$(VIEWS_DB) SDC=$(VIEWS_DIR)/$(VIEWS_NAME).$*.sdc \
+	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/check_views_sdc.tcl,$(VIEWS_CHECKS)/$*_sdc)
+	touch $@
+
+$(VIEWS_CHECKS)/liberty_%.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef \
+                                $(VIEWS_DIR)/$(VIEWS_NAME).func.sdc $(VIEWS_DIR)/$(VIEWS_NAME).lef \
+                                $(VIEWS_SCRIPTS)/check_views_liberty.tcl $(VIEWS_SCRIPTS)/check_views_model.tcl
+	$(call views_run,DB=$(VIEWS_DB) CORNER=$* SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.spef \
+	  SDC=$(VIEWS_DIR)/$(VIEWS_NAME).func.sdc LIB=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.lib LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef \
+	  OUT=$(VIEWS_CHECKS)/liberty_$*.tsv $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/check_views_liberty.tcl,$(VIEWS_CHECKS)/liberty_$*)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: views views-files views-check views-clean
+
+views: views-files views-check
+
+views-files: $(VIEWS_DIR)/MANIFEST
+
+# Every check runs, and the target fails if one has failed
+views-check: $(VIEWS_FILES)
+	if $(MAKE) --no-print-directory -k -f $(FLOW_DIR)/views.mk VARIANT=$(VARIANT) VIEWS_RESULTS=$(VIEWS_RESULTS) \
+	     VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEWS_PARASITICS) ROOT=$(ROOT) BUILD=$(BUILD) $(VIEWS_PASSES); \
+	then echo "VIEWS CHECKS PASS: $(VIEWS_DIR)"; \
+	else echo "VIEWS CHECKS FAIL: $(VIEWS_DIR)"; exit 1; fi
+
+views-clean:
+	rm -rf $(VIEWS_DIR)
