@@ -235,3 +235,9 @@ bumps: $(RESULTS)/2_floorplan.odb
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/outline.mk $(STAMPS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+include $(FLOW_DIR)/views.mk
