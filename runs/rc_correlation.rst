@@ -125,8 +125,22 @@ the total negative slack 54% worse. The remaining error is the spread of single 
 therefore keep a setup margin of 35 ps, and design repair keeps 10% of the slew and capacitance limits, the
 90th percentile of the slew ratio (``flow/config.mk``).
 
-6. Not done
-===========
+6. Check on route_03
+====================
 
-The fit uses one routed design. The 15 ps aim for the worst path after global route was not reached (32 ps).
-The correlation is to be measured again on the next routed run with the fitted model in place.
+The same script on the routed database of ``route_03`` (built with the fitted model, commit ``52ec60e``) and
+its own extraction gave the ratios in the table below over 2,219 sampled nets.
+
+=================================  ======================
+Ratio, extracted to estimated      Fitted RC, ``route_03``
+=================================  ======================
+Capacitance, global route          0.992 (0.79 to 1.11)
+Wire delay, global route           1.044 (0.82 to 1.29)
+Load slew, global route            1.004 (0.88 to 1.12)
+Capacitance, placement             1.046 (0.83 to 1.27)
+Wire delay, placement              1.005 (0.59 to 1.65)
+=================================  ======================
+
+The flow's worst slack after global route was -46.8 ps (TNS -1.68 ns), and sign-off's after routing -23.7 ps
+(TNS -0.09 ns): the estimate is now 23 ps pessimistic, against 170 ps optimistic with the platform's model.
+The 15 ps aim for the worst path was not reached on either design (32 and 23 ps).
