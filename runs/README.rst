@@ -14,8 +14,9 @@ each area, and each record names the commit that its figures come from. Figures 
 the SRAMs' typical-only model, with the SDC's doubled derate on it, and are estimates. The figures of
 ``cts_03`` are those after the tree's repair, since its global route was stopped in repair. Those of
 ``route_02`` are the flow's at global route, after repair, and those of ``signoff_02`` are sign-off's on the
-routed database of ``route_02``, with its own extraction. Those of ``route_03`` are the flow's after global
-route with the fitted wire model (``runs/rc_correlation.rst``).
+routed database of ``route_02``, with its own extraction. Those of ``route_03`` at global route are the flow's
+with the fitted wire model (``runs/rc_correlation.rst``), and those of ``signoff_03`` are sign-off's timing
+checks on its routed database (``runs/route_03.rst``).
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -30,6 +31,8 @@ cts_03      global route, stopped   +11.1     0.0         -3.1    107           
 route_02    GDS                     -28.5     -83.7       -38.0   none              2       15,757
 signoff_02  sign-off of route_02    -198.5    -5,162.0    -36.3   none              2       15,757
 route_03    global route            -46.8     -1,677.3    -6.5    8                 n/a     17,356
+route_03    GDS                     n/a       n/a         n/a     8                 0       17,356
+signoff_03  sign-off of route_03    -23.7     -92.3       -6.3    8                 0       17,356
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 
 Runs that judged one class on an existing database are listed in the next table.
