@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# eco.mk    functional ECO on the routed base database
+# ----------------------------------------------------------------------------
+
+# Included by flow/Makefile after its own settings. Run from anywhere:
+#   make -C flow eco           patched synthesis, ECO database, GDS, checks
+#   make -C flow eco-synth     synthesis of the patched RTL copy
+#   make -C flow eco-layout    eco.tcl on the base 6_final.odb, final reports
+#   make -C flow eco-gds       GDS of the ECO database
+#   make -C flow eco-check     cell count against the base, scan shift
+# BASE names the base results folder; every ECO file goes to the eco variant.
+
+BASE        ?= $(RESULTS)
+ECO_RESULTS  = $(BUILD)/results/asap7/hibiscus_oam/eco
+ECO_LOGS     = $(BUILD)/logs/asap7/hibiscus_oam/eco
+ECO_REPORTS  = $(BUILD)/reports/asap7/hibiscus_oam/eco
+ECO_CELL_LIMIT ?= 300
+
+# Patched RTL copy, made by eco/eco.mk
+ECO_BUILD ?= $(ROOT)/build/eco
+ECO_SRC    = $(ECO_BUILD)/src
+ECO_FILES  = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+
+# ORFS on a variant: variant, Verilog files
+ORFS_VARIANT = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+               FLOW_DIR=$(FLOW_DIR) \
+               ROOT=$(ROOT) \
+               WORK_HOME=$(BUILD) \
+               FLOW_VARIANT=$(1) \
+               NUM_CORES=$(NUM_CORES) \
+               VERILOG_FILES="$(2)" \
+               OUTLINE_FILE=$(OUTLINE)
+
+ORFS_ECO = $(call ORFS_VARIANT,eco,$(ECO_FILES))
+
+.PHONY: eco eco-src eco-synth eco-references eco-layout eco-gds eco-check
+
+eco: eco-gds eco-check
+
+# ----------------------------------------------------------------------------
+# Patched RTL and its synthesis
+# ----------------------------------------------------------------------------
+
+# eco/eco.mk remakes the copy when a patch or a source changes, and leaves
+# its date alone otherwise
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: FORCE
+	$(MAKE) --no-print-directory -f $(ROOT)/eco/eco.mk ROOT=$(ROOT) ECO_BUILD=$(ECO_BUILD) $@
+
+# The base's synthesis settings and cell list, on the patched copy
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.patched $(FLOW_DIR)/synth.mk
+	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth
+	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys
+
+# References for finding the change: the frozen and the patched RTL, each
+# with every wire of the patched modules kept (eco_keep.tcl)
+ECO_KEEP_MODULES = $(foreach file,$(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv$$|\1|p' $(ROOT)/eco/rtl.patch),$(file)*)
+ECO_REFERENCES   = $(BUILD)/results/asap7/hibiscus_oam/eco_base_ref/1_2_yosys.v \
+                   $(BUILD)/results/asap7/hibiscus_oam/eco_ref/1_2_yosys.v
+
+eco-references: $(ECO_REFERENCES)
+
+$(BUILD)/results/asap7/hibiscus_oam/eco_base_ref/1_2_yosys.v: $(VERILOG_FILES) $(FLOW_DIR)/synth.mk $(FLOW_DIR)/eco_keep.tcl $(ROOT)/eco/rtl.patch
+	$(call eco_reference,eco_base_ref,$(VERILOG_FILES))
+
+$(BUILD)/results/asap7/hibiscus_oam/eco_ref/1_2_yosys.v: $(ECO_SRC)/.patched $(FLOW_DIR)/synth.mk $(FLOW_DIR)/eco_keep.tcl
+	$(call eco_reference,eco_ref,$(ECO_FILES))
+
+define eco_reference
+	canonicalize=$$($(call ORFS_VARIANT,$(1),$(2)) print-SYNTH_CANONICALIZE_TCL | sed -n 's/^SYNTH_CANONICALIZE_TCL: *//p'); \
+	$(call ORFS_VARIANT,$(1),$(2)) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth && \
+	$(call ORFS_VARIANT,$(1),$(2)) DONT_USE_CELLS="$(DONT_USE_SYNTH)" \
+	  SYNTH_CANONICALIZE_TCL=$(FLOW_DIR)/eco_keep.tcl ECO_FLOW_CANONICALIZE_TCL="$$canonicalize" \
+	  ECO_KEEP_MODULES="$(ECO_KEEP_MODULES)" do-yosys-canonicalize do-yosys
+endef
+
+# ----------------------------------------------------------------------------
+# Netlists for the patch planner
+# ----------------------------------------------------------------------------
+
+# Yosys writes each netlist as JSON, with the kit's cells as black boxes
+ECO_WORK      = $(BUILD)/objects/asap7/hibiscus_oam/eco/patch
+ECO_LIBERTY   = $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+ECO_JSON      = $(ECO_WORK)/eco.json $(ECO_WORK)/base_reference.json $(ECO_WORK)/eco_reference.json
+
+define eco_json
+	mkdir -p $(ECO_WORK)
+	yosys -q -p "$(foreach library,$(ECO_LIBERTY),read_liberty -lib $(library);) \
+	  read_verilog $(1); hierarchy -top hibiscus_oam; write_json $(2)"
+endef
+
+$(ECO_WORK)/eco.json: $(ECO_RESULTS)/1_2_yosys.v
+	$(call eco_json,$<,$@)
+
+$(ECO_WORK)/base_reference.json: $(BUILD)/results/asap7/hibiscus_oam/eco_base_ref/1_2_yosys.v
+	$(call eco_json,$<,$@)
+
+$(ECO_WORK)/eco_reference.json: $(BUILD)/results/asap7/hibiscus_oam/eco_ref/1_2_yosys.v
+	$(call eco_json,$<,$@)
+
+# ----------------------------------------------------------------------------
+# ECO database, final reports and GDS
+# ----------------------------------------------------------------------------
+
+# eco.tcl writes 6_1_fill.odb with the base's SDC; the flow's final report
+# step then writes 6_final.odb, .v, .def and the extraction, as in the base
+eco-layout: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(BASE)/6_final.odb $(BASE)/scan_chains.tsv $(ECO_JSON) \
+                             $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_patch.py $(FLOW_DIR)/grt_setup.tcl
+	rm -rf $(ECO_WORK)/proof $(ECO_WORK)/final_proof
+	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES) \
+	  ECO_BASE=$(BASE) ECO_WORK=$(ECO_WORK) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco run
+	test -s $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" do-6_final.sdc do-6_report
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" do-gds
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Cells added, moved or resized against the base, and the shift of every
+# chain in the ECO netlist
+eco-check: $(ECO_RESULTS)/6_final.odb
+	cd $(ROOT) && BASE_ODB=$(BASE)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_LIMIT=$(ECO_CELL_LIMIT) \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/count_eco_cells.tcl 2>&1 | tee $(ECO_LOGS)/count_eco_cells.log
+	grep -q '^ECO CELLS PASS' $(ECO_LOGS)/count_eco_cells.log
+	cd $(ROOT) && tclsh scripts/check_scan_shift.tcl $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.tsv \
+	  $(BUILD)/eco_scan_shift 2>&1 | tee $(ECO_LOGS)/check_scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(ECO_LOGS)/check_scan_shift.log

@@ -1,0 +1,554 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    functional ECO on the routed base database
+# ----------------------------------------------------------------------------
+
+# Run by eco.mk through the flow's 'run' target of the eco variant, so that
+# the flow's settings are in the environment. ECO_BASE names the base results
+# folder, ECO_WORK the folder of the netlists that eco.mk converted to JSON.
+# The clock tree is frozen: no clock buffer is added, moved or resized, and
+# each new flop joins the nearest leaf net of the ungated register tree.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set base    $::env(ECO_BASE)
+set work    $::env(ECO_WORK)
+set results $::env(RESULTS_DIR)
+set started [clock seconds]
+
+proc elapsed {} {
+    return [format "%.1f min" [expr {([clock seconds] - $::started) / 60.0}]]
+}
+
+# ----------------------------------------------------------------------------
+# Base database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $base/6_final.odb
+log_cmd read_sdc $base/6_final.sdc
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Connectivity as eco_patch.py reads it: ports, then every cell with a
+# signal pin, one pin a field triple (name, direction, net)
+proc write_connectivity {path} {
+    set block [ord::get_db_block]
+    set channel [open $path w]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$bterm getNet]
+        puts $channel "P\t[$bterm getName]\t[string tolower [$bterm getIoType]]\t[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            continue
+        }
+        set line "I\t[$inst getName]\t[$master getName]"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            append line "\t[[$iterm getMTerm] getName]\t[string tolower [$iterm getIoType]]\t[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+        }
+        puts $channel $line
+    }
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+# The Liberty files of the slow corner give the cell functions
+set libraries {}
+foreach library $::env(LIB_FILES) {
+    if {[regexp {asap7sc7p5t_(AO|INVBUF|OA|SIMPLE|SEQ)_} [file tail $library]]} {
+        lappend libraries $library
+    }
+}
+
+write_connectivity $work/database.tsv
+set planner [list python3 $::env(FLOW_DIR)/eco_patch.py plan \
+    --database $work/database.tsv --eco $work/eco.json \
+    --base-reference $work/base_reference.json --eco-reference $work/eco_reference.json \
+    --liberty {*}$libraries --out $work/patch.tcl --work $work/proof]
+# ECO_REUSE_PATCH=1 takes the patch of an earlier run on the same inputs
+if {[env_var_equals ECO_REUSE_PATCH 1] && [file exists $work/patch.tcl]} {
+    puts "eco: the patch of the earlier run is used"
+} else {
+    puts "eco: planning the patch ([elapsed])"
+    if {[catch {exec {*}$planner >@ stdout 2>@ stderr}]} {
+        error "eco: eco_patch.py found no patch"
+    }
+}
+source $work/patch.tcl
+
+# ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+
+# The router's settings of the base, then the layer reserve of the flow
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+source $::env(FLOW_DIR)/grt_setup.tcl
+# Overflow left after the flow's extra iterations goes on to the detailed
+# router, as in the base
+set grt_args {-congestion_iterations 12 -allow_congestion -verbose}
+log_cmd global_route -start_incremental {*}$grt_args
+
+# ----------------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+proc net_of {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name is missing"
+    }
+    return $net
+}
+
+foreach name $eco_new_nets {
+    odb::dbNet_create $block $name
+}
+
+# Cells that the ECO netlist no longer has
+foreach name $eco_removed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: cell $name to remove is missing"
+    }
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+    odb::dbInst_destroy $inst
+}
+
+# Pins of existing cells on other nets
+foreach entry $eco_moved_pins {
+    lassign $entry name pin net_name
+    set iterm [[$block findInst $name] findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    if {$net_name ne "-"} {
+        set net [net_of $net_name]
+        $iterm connect $net
+        touch $net
+    }
+}
+
+# New gates, then new flops as scan flops of equal drive
+set new_insts {}
+proc create_cell {name master_name connections} {
+    set master [$::db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name for $name"
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    foreach {pin net_name} $connections {
+        set net [net_of $net_name]
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+    lappend ::new_insts $inst
+    return $inst
+}
+
+foreach entry $eco_new_cells {
+    lassign $entry name master connections
+    create_cell $name $master $connections
+}
+
+set new_flops {}
+foreach entry $eco_new_flops {
+    lassign $entry name master connections
+    if {![regexp {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$} $master -> drive suffix]} {
+        error "eco: new register $name is a $master, which has no scan twin"
+    }
+    lappend new_flops [create_cell $name SDFHx${drive}_$suffix $connections]
+}
+
+# Nets left without pins
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched $name
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco: [llength $eco_new_cells] gates and [llength $eco_new_flops] flops added,\
+    [llength $eco_removed] cells removed, [llength $eco_moved_pins] pins moved ([elapsed])"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean place of the existing cells that it
+# connects to, in a few rounds so that chains of new cells settle between
+# their ends, and is held in the walker region where there is one with room
+# for the new cells at 70% of its free sites
+set region NULL
+foreach candidate [$block getRegions] {
+    if {[$candidate getName] eq "walker_select"} {
+        set region $candidate
+    }
+}
+if {$region ne "NULL"} {
+    set box  [lindex [$region getBoundaries] 0]
+    set free [expr {double([$box getDX]) * [$box getDY]}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set inst_box [$inst getBBox]
+        if {[$master isFiller] || [$master getType] eq "CORE_SPACER" ||
+            [$inst_box xMin] >= [$box xMax] || [$inst_box xMax] <= [$box xMin] ||
+            [$inst_box yMin] >= [$box yMax] || [$inst_box yMax] <= [$box yMin]} {
+            continue
+        }
+        set free [expr {$free - double([$master getWidth]) * [$master getHeight]}]
+    }
+    set needed 0.0
+    foreach inst $new_insts {
+        set needed [expr {$needed + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+    puts [format "eco: new cells %.1f um2, free in walker_select %.1f um2" [expr {$needed / 1e6}] [expr {$free / 1e6}]]
+    if {$needed > 0.7 * $free} {
+        puts "eco: WARNING the new cells do not fit the walker region; they are placed by their fan-in alone"
+        set region NULL
+    }
+}
+if {$region ne "NULL"} {
+    set box   [lindex [$region getBoundaries] 0]
+    set bound [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set group [lindex [$region getGroups] 0]
+} else {
+    set core  [$block getCoreArea]
+    set bound [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+}
+lassign $bound x_min y_min x_max y_max
+
+set position [dict create]
+foreach inst $new_insts {
+    dict set position [$inst getName] [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+}
+for {set round 0} {$round < 4} {incr round} {
+    foreach inst $new_insts {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                if {[dict exists $position [$other_inst getName]]} {
+                    lassign [dict get $position [$other_inst getName]] x y
+                } else {
+                    lassign [$other_inst getLocation] x y
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            set x [expr {min($x_max, max($x_min, round([tcl::mathop::+ {*}$xs] / double([llength $xs]))))}]
+            set y [expr {min($y_max, max($y_min, round([tcl::mathop::+ {*}$ys] / double([llength $ys]))))}]
+            dict set position [$inst getName] [list $x $y]
+        }
+    }
+}
+
+# Fill cells make room in the area that the new cells start from
+set margin 4000
+set x_low  $x_max
+set y_low  $y_max
+set x_high $x_min
+set y_high $y_min
+dict for {name xy} $position {
+    lassign $xy x y
+    set x_low  [expr {min($x_low, $x - $margin)}]
+    set y_low  [expr {min($y_low, $y - $margin)}]
+    set x_high [expr {max($x_high, $x + $margin)}]
+    set y_high [expr {max($y_high, $y + $margin)}]
+}
+set removed_fill 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller] && [$master getType] ne "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+        odb::dbInst_destroy $inst
+        incr removed_fill
+    }
+}
+puts "eco: $removed_fill fill cells removed where the new cells go"
+
+foreach inst $new_insts {
+    lassign [dict get $position [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$region ne "NULL"} {
+        $group addInst $inst
+    }
+}
+
+# Every other cell is locked while the new ones are legalized
+set status [dict create]
+foreach inst [$block getInsts] {
+    if {$inst in $new_insts} {
+        continue
+    }
+    dict set status $inst [$inst getPlacementStatus]
+    if {[$inst isPlaced] && [$inst getPlacementStatus] ne "LOCKED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+log_cmd detailed_placement
+dict for {inst value} $status {
+    $inst setPlacementStatus $value
+}
+set moved 0
+foreach inst $new_insts {
+    lassign [dict get $position [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
+}
+puts [format "eco: new cells legalized, at most %.1f um from their start ([elapsed])" [expr {$moved / 1000.0}]]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# The nearest leaf net of the ungated register tree, by its driver
+proc nearest_leaf {x y} {
+    set best NULL
+    set distance {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match "clknet_leaf_*_core_clk_regs" [$net getName]]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set d [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance eq {} || $d < $distance} {
+            set best $net
+            set distance $d
+        }
+    }
+    return $best
+}
+
+foreach entry $eco_new_flops inst $new_flops {
+    set clock [lindex $entry 3]
+    set port  [lindex $entry 4]
+    if {$port ne "core_clk"} {
+        error "eco: [$inst getName] is clocked by '$port'; new flops join the ungated core_clk tree only"
+    }
+}
+foreach inst $new_flops {
+    lassign [$inst getLocation] x y
+    set leaf [nearest_leaf $x $y]
+    if {$leaf eq "NULL"} {
+        error "eco: no leaf net of the core_clk register tree"
+    }
+    [$inst findITerm CLK] connect $leaf
+    touch $leaf
+    puts "eco: [$inst getName] on [$leaf getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The chain table of the base, less the flops that the ECO removed
+set chains [dict create]
+set chain_clock [dict create]
+set channel [open $base/scan_chains.tsv]
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    lassign [split $line \t] chain clock position flop
+    dict set chain_clock $chain $clock
+    dict lappend chains $chain $flop
+}
+close $channel
+set removed_plain [lmap name $eco_removed {string map {\\ {}} $name}]
+dict for {chain flops} $chains {
+    dict set chains $chain [lmap flop $flops {expr {$flop in $removed_plain ? [continue] : $flop}}]
+}
+
+proc find_flop {plain_name} {
+    set escaped [regsub -all {([][])} $plain_name {\\\1}]
+    set inst [[ord::get_db_block] findInst $escaped]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst $plain_name]
+    }
+    return $inst
+}
+
+# Each new flop follows the nearest flop of a core_clk chain that is neither
+# a synchronizer stage nor followed by one; the next flop's SI, or the scan
+# output, then takes the new flop's QN
+foreach inst $new_flops {
+    lassign [$inst getLocation] x y
+    set best {}
+    set distance {}
+    dict for {chain flops} $chains {
+        if {[dict get $chain_clock $chain] ne "core_clk"} {
+            continue
+        }
+        set count [llength $flops]
+        for {set index 0} {$index < $count} {incr index} {
+            set flop [lindex $flops $index]
+            set next [lindex $flops [expr {$index + 1}]]
+            if {[string match "*.meta\$_DFF_P_" $flop] || [string match "*.meta\$_DFF_P_" $next] ||
+                [string match "*.sync_out\$_DFF_P_" $flop] || [string match "*.sync_out\$_DFF_P_" $next]} {
+                continue
+            }
+            set other [find_flop $flop]
+            lassign [$other getLocation] fx fy
+            set d [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$distance eq {} || $d < $distance} {
+                set best [list $chain $index $other]
+                set distance $d
+            }
+        }
+    }
+    lassign $best chain index previous
+    set flops [dict get $chains $chain]
+    set previous_output [[$previous findITerm QN] getNet]
+
+    # The pin that the previous flop's QN feeds on the chain
+    if {$index + 1 < [llength $flops]} {
+        set load [[find_flop [lindex $flops [expr {$index + 1}]]] findITerm SI]
+        while {[$load getNet] ne $previous_output} {
+            set driver [[$load getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                error "eco: the chain after [$previous getName] is not a buffered QN to SI path"
+            }
+            set load [[$driver getInst] findITerm A]
+        }
+        touch [$load getNet]
+        $load disconnect
+        set next_load $load
+    } else {
+        set next_load NULL
+        foreach candidate [$previous_output getITerms] {
+            if {[string match BUF* [[[$candidate getInst] getMaster] getName]] && [$candidate isInputSignal]} {
+                set next_load $candidate
+            }
+        }
+        foreach bterm [$previous_output getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                set next_load $bterm
+            }
+        }
+        if {$next_load eq "NULL"} {
+            error "eco: no scan output after [$previous getName]"
+        }
+        $next_load disconnect
+    }
+    $next_load connect [[$inst findITerm QN] getNet]
+    [$inst findITerm SI] connect $previous_output
+    [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+    foreach pin {QN SI SE} {
+        touch [[$inst findITerm $pin] getNet]
+    }
+    dict set chains $chain [linsert $flops [expr {$index + 1}] [string map {\\ {}} [$inst getName]]]
+    puts [format "eco: %s joins chain %s after %s, %.1f um away" [$inst getName] $chain [$previous getName] [expr {$distance / 1000.0}]]
+}
+
+set channel [open $results/scan_chains.tsv w]
+puts $channel "# chain\tclock\tposition\tflop"
+dict for {chain flops} $chains {
+    set position 0
+    foreach flop $flops {
+        puts $channel "$chain\t[dict get $chain_clock $chain]\t$position\t$flop"
+        incr position
+    }
+}
+close $channel
+
+# Placed and stitched, before routing, for the checks that need no wires
+write_db $work/placed.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Wires of every net whose pins changed or moved are taken up, and the
+# router reroutes them
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again ([elapsed])"
+global_connect
+log_cmd global_route -end_incremental {*}$grt_args
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+log_cmd detailed_route {*}$route_args
+puts "eco: detailed route done ([elapsed])"
+
+# ----------------------------------------------------------------------------
+# Fill, checks and results
+# ----------------------------------------------------------------------------
+
+log_cmd filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_connectivity $work/final.tsv
+set verifier [list python3 $::env(FLOW_DIR)/eco_patch.py verify \
+    --database $work/final.tsv --eco $work/eco.json --liberty {*}$libraries --work $work/final_proof]
+if {[catch {exec {*}$verifier >@ stdout 2>@ stderr}]} {
+    error "eco: the routed database does not prove equal to the ECO netlist"
+}
+
+orfs_write_db $results/6_1_fill.odb
+file copy -force $base/6_final.sdc $results/6_1_fill.sdc
+file copy -force $base/6_final.sdc $results/5_route.sdc
+puts "eco: done ([elapsed])"
