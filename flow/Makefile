@@ -241,3 +241,10 @@ clean:
 # ----------------------------------------------------------------------------
 
 include $(FLOW_DIR)/views.mk
+
+# ----------------------------------------------------------------------------
+# Closing ECO and functional ECO on the routed database
+# ----------------------------------------------------------------------------
+
+include $(FLOW_DIR)/close.mk
+include $(FLOW_DIR)/eco.mk
