@@ -150,3 +150,15 @@ puts "cts: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
 # The specification's 60 ps at clock pins holds at the typical corner; the
 # slow corner is about a quarter slower, so the tree is repaired to 75 ps there
 set_max_transition -clock_path 75 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Branch fanout
+# ----------------------------------------------------------------------------
+
+# The builder ends its H-tree once a branch would hold fewer leaf buffers than
+# the design's fanout limit, 15 when none is set. In route_03 its last branch
+# level then drove 16 to 26 leaf buffers, and 180 leaf buffer inputs were over
+# 75 ps at SS on the placement. With a limit of 10 the tree gets one more
+# branch level (53 inputs over, worst 93 ps, same trial). The limit holds for
+# the tree alone and is lifted in cts_repair.tcl.
+set_max_fanout 10 [current_design]
