@@ -7,12 +7,38 @@
 
 estimate_parasitics -global_routing
 
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set wns   [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set tns   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
-    set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    puts [format "grt: %s corner WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $corner $wns $tns $hold]
+proc ::grt_corners {stage} {
+    set missed 0
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set wns   [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set tns   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "grt: %s, %s corner WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $stage $corner $wns $tns $hold]
+        if {$wns < 0 || $hold < 0} {
+            set missed 1
+        }
+    }
+    return $missed
+}
+
+# ----------------------------------------------------------------------------
+# Second repair round
+# ----------------------------------------------------------------------------
+
+# The flow repairs setup, then hold, then routes the changes. In route_03 setup
+# stood at +35.4 ps after its setup repair and at -46.8 ps once the 1,039 hold
+# buffers were placed and routed, with hold at -6.5 ps at the fast corner. A
+# second round on the routed estimate repairs what that left, with the flow's
+# margins, and routes it again.
+if {[::grt_corners "after the flow's repair"]} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+    repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+    estimate_parasitics -global_routing
+    ::grt_corners "after the second round"
 }
 
 set report $::env(REPORTS_DIR)/5_1_grt_timing.rpt
