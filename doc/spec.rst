@@ -322,8 +322,10 @@ The root is written into its queue at the edge that sets the flag, so the flag e
 the level's LCK root queue in every cycle, and W0 sees a root and its flag in the same cycle. An LCK root that
 arrives in the LCK rebuild's start cycle is dropped by the flush and walked by the rebuild (section 7.5).
 ``CTRL.enable`` falling empties no queue, so each flag keeps its value with its queue while the block is
-disabled. The select then reads ``pick_ais = ais_ok & ~(lck_pending & ~held[1])`` in place of the base's
-arrival order term, and the rest of the walker is the same in both revisions.
+disabled. The select then reads ``pick_ais = ais_ok & ~(lck_ok & lck_pending)`` where the base reads
+``pick_ais = ais_ok & ~(lck_ok & ~ais_older)``, so the flag takes the place of the arrival order term and the
+rest of the walker is the same in both revisions. Since the flag equals its queue's nonempty bit, the term
+``lck_ok & lck_pending`` equals ``lck_pending & ~held[1]`` in every cycle, and the rule above holds.
 
 The order rule applies to roots in the root queues. The service of a root emptied by a rebuild is walked as
 that rebuild's frontier entry, which goes before the roots of its level in both revisions once it is pushed
@@ -443,6 +445,25 @@ perimeter) is therefore cloned before the tree is built. Its registers are halve
 median until each cluster spans 50 um or less, and each cluster gets a copy of the gate at its centre, with
 the same enable, test enable and clock. The function is unchanged, and the gated branch then ends in a short
 leaf beside its registers, which also brings its insertion delay near that of the free registers.
+
+The builder ends its H-tree of the register tree once a branch would hold fewer leaf buffers than the design's
+fanout limit, which is 15 when none is set. In ``route_03`` its last branch level then drove 16 to 26 leaf
+buffers, and 152 leaf buffer inputs were over 60 ps at TT on sign-off's parasitics. The tree is therefore built
+with a fanout limit of 10, which adds one branch level where the sinks are dense, and the limit is lifted once
+the tree stands. The builder also puts each branch buffer at the centre of its H-tree sub-region, which in
+sparse parts of the die (beside the macros and at the edges) lies up to 65 um from the leaf buffers it drives.
+Each tree buffer more than 8 um from the centre of its loads moves there, so that the long wire carries one
+load, the buffer's own input, and the first buffer of each gated tree stays beside its clock gate. Trials of
+the builder alone on the placed database of ``route_03`` gave the counts in the table below, at SS with the
+fitted wire model, where 75 ps stands for 60 ps at TT.
+
+===============================================  =============  ==========================  ===================
+Tree                                             Clock buffers  Leaf buffer inputs > 75 ps  Worst input
+===============================================  =============  ==========================  ===================
+Builder as in ``route_03``                       3,582          180                         174.3 ps
+Fanout limit 10                                  3,654          53                          93.2 ps
+Fanout limit 10, buffers moved to their loads    3,654          0                           68.3 ps
+===============================================  =============  ==========================  ===================
 
 The SRAM clock pins are taken off the net before the tree is built, since the builder would give the memories a
 tree of their own, clocked well ahead of the registers. After the tree each pin is driven by a ``BUFx8`` of its
