@@ -15,14 +15,15 @@ set_max_fanout 1000 [current_design]
 
 # The builder puts each branch buffer at the centre of its H-tree sub-region,
 # which in sparse parts of the die lies up to 65 um from the loads it drives.
-# Each tree buffer more than 8 um from its loads' centre moves there, so that
+# Each tree buffer more than 20 um from its loads' centre moves there, so that
 # its long wire carries one load (its own input) instead of all of them; the
-# gated trees' first buffers stay beside their clock gates. In a trial of the
-# builder alone on route_03's placement (no clock gate clones) this took the
-# tree buffer inputs over 75 ps at SS from 53 to none (worst 68 ps) and the
-# register clock pins over 75 ps from 936 to 89. The moved cells are
-# legalized with the repair below.
-set ::tree_buffer_move_um 8.0
+# gated trees' first buffers stay beside their clock gates. On the placement
+# of route_04 this moved 125 buffers and took the tree cell inputs over 75 ps
+# at SS (placement estimate) from 65 to 2, worst 119 to 87 ps; a limit of
+# 8 um moved 1,265 for the same result. The hold buffers that the repair below
+# inserts were 14,245 without the move and 14,682 with it. The moved cells are
+# legalized with that repair.
+set ::tree_buffer_move_um 20.0
 proc ::centre_tree_buffers {limit_um} {
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
