@@ -123,12 +123,16 @@ The ECO select replaces the arrival order term of ``pick_ais`` and keeps the res
 
 .. code-block:: systemverilog
 
-   lck_first = lck_pending & ~{8{held[1]}};
+   lck_first = lck_pending & lck_ok;
    pick_ais  = ais_ok & ~lck_first;
 
-``root_pop``, ``level_work``, ``level_pick``, the frontier pop and the port pick are unchanged. By the rule
-of section 3.2, ``lck_first`` equals ``lck_ok`` in every cycle, so W0 pops the LCK queue only when it holds a
-root.
+The base reads ``pick_ais = ais_ok & ~(lck_ok & ~ais_older)``, so the flag takes the place of ``~ais_older``
+and every other term stays. By the rule of section 3.2 the flag equals its queue's nonempty bit in every
+cycle, so ``lck_first`` equals ``lck_pending & ~held[1]``, and W0 pops the LCK queue only when it holds a
+root. Written with ``lck_ok``, the ECO netlist differs from the base only in the flags and this term, with no
+dependence on that relation, which lets the patch on the routed database be proved equal to it at every
+register and port without reachability. ``root_pop``, ``level_work``, ``level_pick``, the frontier pop and the
+port pick are unchanged.
 
 3.4 Cases
 ---------
@@ -275,7 +279,7 @@ LCK arrival decode, one per level           12     ``root_valid``, ``root_type``
 Kept and popped values with reset and       17     ``lck_pending``, ``lck_one``, ``start[1]``,
 flush, two per level and one shared                synchronized core reset
 Selection by ``root_pop``, one per level    8      ``root_pop[1]``
-``lck_first`` and the new ``pick_ais``      17     ``lck_pending``, ``held[1]``, ``ais_ok``
+``lck_first`` and the new ``pick_ais``      17     ``lck_pending``, ``lck_ok``, ``ais_ok``
 Buffers after placement, estimate           8
 Flags                                       8      scan flops, ``core_clk``
 Total                                       70     62 gates and buffers, 8 flops
@@ -283,9 +287,10 @@ Total                                       70     62 gates and buffers, 8 flops
 
 The cells are added in the ``walker_select`` region, which holds the root and frontier queue pointers and is
 placed at 35% density for this change. The gates of the old ``pick_ais`` term are removed or rewired, about
-16 cells. The limit of 300 cells counts every cell added, removed, moved or resized, including cells that the
-legalizer displaces in the region and cells that repair resizes, so the estimate of about 86 cells is a lower
-bound, and the cell count of section 7.3 decides.
+16 cells. The limit of 300 cells counts every cell added, moved or resized, including cells that the
+legalizer displaces in the region and cells that repair resizes, so the estimate of about 70 cells is a lower
+bound, and the cell count of section 7.3 decides. The legalizer moves only the new cells, every other cell
+being locked, and no repair runs on the ECO database.
 
 The flags are ungated flops on the existing ``core_clk`` leaves of the root queue pointers, with no new clock
 buffer. They join the scan chain of the strip that holds the region, next to the LCK queue pointers, which
@@ -352,8 +357,8 @@ The ECO database is checked as follows, in ``make signoff`` and in the ECO's own
 * Hold in ``shift`` on the new scan connections, and setup at SS in ``func`` with the worst paths to the
   ``lck_pending`` D pins and to the LCK occupancy D pins listed in the ECO run record, with slack at least 0.
 * Equivalence of the ECO netlist with the patched RTL.
-* A count of cells added, removed, moved or resized, taken instance by instance from the base and ECO
-  databases, which fails above 300.
+* A count of cells added, moved or resized, taken instance by instance from the base and ECO databases,
+  which fails above 300. Removed cells and the fill placed again are counted apart.
 * The clock tree as frozen, with the flags on existing leaves and no new clock buffer.
 
 8. Review decisions

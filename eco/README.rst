@@ -115,26 +115,26 @@ and the base bench uses all twelve, so the five cases run under make and not as 
 5. Results
 ==========
 
-The targets were run with Verilator 5.046, Icarus 13.0 and Yosys 0.69 on the patches as committed. The
-results are given in the table below.
+The targets were run with Verilator 5.046, Icarus 13.0 and Yosys 0.69 on the patches as committed, the select
+written with ``lck_ok`` (``eco/CHANGE.rst`` section 3.3). The results are given in the table below.
+``eco-bench-crossed`` reads the bench patch alone and was not run again after the select changed.
 
 ========================  ==================================================================================
 Target                    Result
 ========================  ==================================================================================
 ``eco-bench``             17 passed, 0 failed; both cover lines printed, no flag mismatch
 ``eco-bench-base``        17 passed, 0 failed
-``eco-bench-crossed``     0 passed, 7 failed, as intended
+``eco-bench-crossed``     0 passed, 7 failed, as intended (before the select change)
 ``eco-trace``             2,958 lines equal to the recorded trace (2,957 events and the end record)
 ``eco-lint``              2 warnings in ``rtl/`` in each revision, the same two
 ``eco-xreset``            XRESET PASS
 ``eco-cells``             ``oam_walk_roots`` 3,299 to 3,338 cells (31 gates and 8 flops added);
-                          ``oam_walker`` 34,727 to 34,662 cells, flops 11,391 to 11,399
+                          ``oam_walker`` 34,727 to 34,796 cells, flops 11,391 to 11,399
 ========================  ==================================================================================
 
-The walker loses 65 cells net although the flags add 39, because the select no longer reads the arrival
-tags, so their read multiplexer and compare drop out while their 96 flops are kept. The ECO on the routed
-database may leave those cells in place. The figures come from a plain mapping without timing, so they
-estimate the change's size and are not the database's count.
+The figures of ``eco-cells`` come from a plain mapping without timing, so they estimate the change's size and
+are not the database's count. The ECO on the routed database of ``route_03`` added 8 flops and 73 gates
+(``runs/eco_03.rst``).
 
 The checks were also seen failing on altered inputs, which are not kept. The list is given below.
 
@@ -145,5 +145,5 @@ The checks were also seen failing on altered inputs, which are not kept. The lis
 * ``eco-trace`` on a copy of ``rtl.patch`` with ``pick_ais`` inverted: the workload run failed and its trace
   differs from the recorded one from its second line.
 
-Not run here: the ECO database, its timing, scan and cell count against the limit of 300 (findings E6 and E7),
-equivalence with the patched RTL, and the starvation bound of finding E5.
+The ECO database, its cell count, scan shift and sign-off checks are recorded in ``runs/eco_03.rst``. Not run
+here: the starvation bound of finding E5.

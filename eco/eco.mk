@@ -53,7 +53,20 @@ $(ECO_SRC)/.patched: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_INPUTS)
 $(ECO_BASE)/.patched: $(ECO_TB_PATCH) $(ECO_INPUTS)
 	$(call eco_copy,$(ECO_BASE),$(ECO_TB_PATCH))
 
-eco-src: $(ECO_SRC)/.patched $(ECO_BASE)/.patched
+eco-src: $(ECO_SRC)/.patched $(ECO_BASE)/.patched $(ECO_BUILD)/design.json
+
+# Design file of the ECO revision for sign-off (-D variant=eco): the patched
+# RTL and bench of the copy, every bench run with +eco
+$(ECO_BUILD)/design.json: $(ECO_SRC)/.patched
+	cd $(ROOT) && python3 -c 'import json, os, sys; \
+	  design = json.load(open("design.json")); \
+	  source = os.path.relpath("$(ECO_SRC)", "$(ROOT)"); \
+	  source = "$(ECO_SRC)" if source.startswith("..") else source; \
+	  design["files"] = [os.path.join(source, name) for name in design["files"]]; \
+	  bench = design["bench"]; \
+	  bench["files"] = [os.path.join(source, name) for name in bench["files"]]; \
+	  bench["plusargs"] = [run + " +eco" for run in bench["plusargs"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
 
 # Kit memories with the write corrected: the kit model ORs new data into the word
 $(ECO_BUILD)/models/.done:

@@ -67,12 +67,14 @@ index 35498a2..f5694c6 100644
    logic [7:0] pick_ais;
    logic       w0_take;
    logic       w0_type;
-@@ -251,7 +257,8 @@ module oam_walker #(
+@@ -251,7 +257,10 @@ module oam_walker #(
  
    assign ais_ok         = root_nonempty[0] & ~{8{held[0]}};
    assign lck_ok         = root_nonempty[1] & ~{8{held[1]}};
 -  assign pick_ais       = ais_ok & (~lck_ok | ais_older);
-+  assign lck_first      = lck_pending & ~{8{held[1]}};
++  // The flag equals its queue's nonempty bit in every cycle. Qualified by lck_ok, the select keeps
++  // the base's terms and only the arrival order term gives way to the flag.
++  assign lck_first      = lck_pending & lck_ok;
 +  assign pick_ais       = ais_ok & ~lck_first;
    assign level_work     = frontier_nonempty | ais_ok | lck_ok;
    assign level_frontier = level_pick & frontier_nonempty;
