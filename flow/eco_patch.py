@@ -757,6 +757,7 @@ class Design:
         self.new_cells = set()
         self.new_flops = {}
         self.touched = set()
+        self.rewired = set()
         self.cell_count = 0
 
     def new_net(self):
@@ -789,6 +790,7 @@ class Design:
         netlist.loads[old] = [entry for entry in netlist.loads.get(old, []) if entry[1:] not in moving]
         self.touched.add(old)
         for _, owner, pin in entries:
+            self.rewired.add(owner)
             netlist.cells[owner].pins[pin] = net
             netlist.loads.setdefault(net, []).append(("cell", owner, pin))
 
@@ -798,6 +800,7 @@ class Design:
         cell = netlist.cells[owner]
         old = cell.pins.get(pin)
         self.touched.add(old)
+        self.rewired.add(owner)
         output = cell.dirs[pin] == "output"
         if old is not None:
             if output:
@@ -1171,12 +1174,24 @@ def complete(design, db_sim, eco, eco_sim, library, work, seed):
     design_sinks = sinks(netlist, design_sim, db_key)
 
     # Sinks that SAT sweeping left unproved are proved one failure at a time
-    # with cec, since its conflict limit also leaves equal ones open
+    # with cec, since its conflict limit also leaves equal ones open. Only
+    # sinks in the fanout of the edits so far can differ from the database;
+    # the others keep the database's cone, and the proof of the whole patch
+    # at the end covers them.
+    edited = set()
+    for name in design.rewired | design.new_cells:
+        cell = netlist.cells.get(name)
+        if cell is not None:
+            edited.update(net for pin, net in cell.pins.items() if cell.dirs[pin] == "output")
+    reach = fanout(netlist, edited)
     open_keys = {key for key, (owner, pin, net) in design_sinks.items()
                  if key in eco_sinks and net is not None
                  and literals.get(("d", net), -1) != literals.get(("e", eco_sinks[key][2]), -2)}
     differing = {key for key, (owner, pin, net) in design_sinks.items() if key in eco_sinks and net is None}
-    print(f"eco patch: {len(open_keys)} sinks not proved equal by SAT sweeping")
+    outside = {key for key in open_keys if design_sinks[key][2] not in reach}
+    open_keys -= outside
+    print(f"eco patch: {len(open_keys) + len(outside)} sinks not proved equal by SAT sweeping, "
+          f"{len(outside)} of them outside the fanout of the edits")
     proved = 0
     for key in sorted(open_keys, key=str):
         if prove(work, (eco, eco_sim, eco_key), (netlist, design_sim, db_key), {key}, quiet=True) is None:
@@ -1231,6 +1246,15 @@ def write_patch(path, db, design, removed_gates, eco):
     removed = sorted(name for name in db.cells if name not in netlist.cells)
     added = []
     flops = []
+
+    # Clock siblings: the database's registers that share a new register's
+    # clock net in the ECO netlist, behind the same port or clock gate
+    by_clock = {}
+    for cell in eco.cells.values():
+        if is_register(cell.master) and cell.pins.get("CLK") is not None:
+            by_clock.setdefault(cell.pins["CLK"], []).append(plain(cell.name))
+    db_registers = {plain(name): name for name, cell in db.cells.items() if is_register(cell.master)}
+    groups = {}
     for name in sorted(set(netlist.cells) - set(db.cells)):
         cell = netlist.cells[name]
         connections = []
@@ -1239,9 +1263,11 @@ def write_patch(path, db, design, removed_gates, eco):
                 connections += [pin, net]
         if name in design.new_flops:
             source = eco.cells.get(plain(name))
-            clock = eco.driver.get(source.pins.get("CLK")) if source is not None else None
-            port = clock[1] if clock and clock[0] == "port" else "-"
-            flops.append([name, cell.master, connections, "CLK", port])
+            clock = source.pins.get("CLK") if source is not None else None
+            if clock not in groups:
+                groups[clock] = [db_registers[other] for other in sorted(by_clock.get(clock, []))
+                                 if other in db_registers]
+            flops.append([name, cell.master, connections, list(groups).index(clock)])
         else:
             added.append([name, cell.master, connections])
     moved = []
@@ -1256,6 +1282,7 @@ def write_patch(path, db, design, removed_gates, eco):
         "# Edits of the functional ECO, written by flow/eco_patch.py",
         "set eco_new_nets " + tcl([net for net in design.new_nets if net in used]),
         "set eco_new_flops " + tcl(flops),
+        "set eco_clock_groups " + tcl(list(groups.values())),
         "set eco_new_cells " + tcl(added),
         "set eco_moved_pins " + tcl(moved),
         "set eco_removed " + tcl(removed),
