@@ -52,7 +52,7 @@ $(ECO_SRC)/.patched: FORCE
 # The base's synthesis settings and cell list, on the patched copy
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.patched $(FLOW_DIR)/synth.mk
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.patched $(FLOW_DIR)/synth.mk $(wildcard $(FLOW_DIR)/synth_keep.tcl)
 	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth
 	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys
 
@@ -109,24 +109,39 @@ $(ECO_WORK)/eco_reference.json: $(BUILD)/results/asap7/hibiscus_oam/eco_ref/1_2_
 # ECO database, final reports and GDS
 # ----------------------------------------------------------------------------
 
-# eco.tcl writes 6_1_fill.odb with the base's SDC; the flow's final report
-# step then writes 6_final.odb, .v, .def and the extraction, as in the base
+# Three sessions of the flow's 'run' target: eco.tcl edits, places, clocks
+# and stitches the base's 6_final.odb and proves the result; eco_route.tcl
+# routes the changed nets in a scratch session where every other net is
+# special; eco_finish.tcl takes their wires back, fills and writes
+# 6_1_fill.odb with the base's SDC. The flow's final report step then writes
+# 6_final.odb, .v, .def and the extraction, as in the base.
+ECO_CORES ?= 4
+ECO_RUN    = $(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_CORES) \
+             ECO_BASE=$(BASE) ECO_WORK=$(ECO_WORK) RUN_SCRIPT=$(FLOW_DIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(1)) run
+
 eco-layout: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BASE)/6_final.odb $(BASE)/scan_chains.tsv $(ECO_JSON) \
-                             $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_patch.py $(FLOW_DIR)/grt_setup.tcl
-	rm -rf $(ECO_WORK)/proof $(ECO_WORK)/final_proof
-	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES) \
-	  ECO_BASE=$(BASE) ECO_WORK=$(ECO_WORK) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco run
+$(ECO_RESULTS)/6_1_fill.odb: $(BASE)/6_final.odb $(BASE)/scan_chains.tsv $(ECO_JSON) $(FLOW_DIR)/eco_patch.py \
+                             $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_finish.tcl grt_setup.tcl)
+	rm -rf $(ECO_WORK)/proof $(ECO_WORK)/final_proof $(ECO_WORK)/placed.odb $(ECO_WORK)/route_in.def \
+	  $(ECO_WORK)/route_out.def $@
+	$(call ECO_RUN,eco.tcl)
+	test -s $(ECO_WORK)/route_in.def
+	for pass in 1 2 3; do \
+	  $(call ECO_RUN,eco_route.tcl) ECO_ROUTE_PASS=$$pass; \
+	  test -s $(ECO_WORK)/route_out.def && break; \
+	done
+	test -s $(ECO_WORK)/route_out.def
+	$(call ECO_RUN,eco_finish.tcl)
 	test -s $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" do-6_final.sdc do-6_report
+	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_CORES) do-6_final.sdc do-6_report
 
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" do-gds
+	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_CORES) do-gds
 
 # ----------------------------------------------------------------------------
 # Checks

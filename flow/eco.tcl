@@ -2,11 +2,13 @@
 # eco.tcl    functional ECO on the routed base database
 # ----------------------------------------------------------------------------
 
-# Run by eco.mk through the flow's 'run' target of the eco variant, so that
-# the flow's settings are in the environment. ECO_BASE names the base results
-# folder, ECO_WORK the folder of the netlists that eco.mk converted to JSON.
-# The clock tree is frozen: no clock buffer is added, moved or resized, and
-# each new flop joins the nearest leaf net of the ungated register tree.
+# First of three sessions that eco.mk runs through the flow's 'run' target of
+# the eco variant, so that the flow's settings are in the environment. ECO_BASE
+# names the base results folder, ECO_WORK the folder of the netlists that
+# eco.mk converted to JSON. This session applies the edits, places the new
+# cells, hangs the new flops on the clock and the scan chains, and hands the
+# changed nets to eco_route.tcl. The clock tree is frozen: no clock buffer is
+# added, moved or resized.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -90,22 +92,6 @@ if {[env_var_equals ECO_REUSE_PATCH 1] && [file exists $work/patch.tcl]} {
     }
 }
 source $work/patch.tcl
-
-# ----------------------------------------------------------------------------
-# Incremental global route
-# ----------------------------------------------------------------------------
-
-# The router's settings of the base, then the layer reserve of the flow
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
-} else {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-source $::env(FLOW_DIR)/grt_setup.tcl
-# Overflow left after the flow's extra iterations goes on to the detailed
-# router, as in the base
-set grt_args {-congestion_iterations 12 -allow_congestion -verbose}
-log_cmd global_route -start_incremental {*}$grt_args
 
 # ----------------------------------------------------------------------------
 # Netlist edits
@@ -342,44 +328,38 @@ puts [format "eco: new cells legalized, at most %.1f um from their start ([elaps
 # Clock
 # ----------------------------------------------------------------------------
 
-# The nearest leaf net of the ungated register tree, by its driver
-proc nearest_leaf {x y} {
+# Each new flop joins the clock net of the nearest register that shares its
+# clock net in the ECO netlist (same port or clock gate), which is a leaf net
+# of the base's tree with the same gating
+foreach entry $eco_new_flops inst $new_flops {
+    set siblings [lindex $eco_clock_groups [lindex $entry 3]]
+    lassign [$inst getLocation] x y
     set best NULL
     set distance {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![string match "clknet_leaf_*_core_clk_regs" [$net getName]]} {
+    foreach name $siblings {
+        set other [$block findInst $name]
+        if {$other eq "NULL" || [$other findITerm CLK] eq "NULL" || [[$other findITerm CLK] getNet] eq "NULL"} {
             continue
         }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        lassign [$driver getAvgXY] found dx dy
-        set d [expr {abs($dx - $x) + abs($dy - $y)}]
+        lassign [$other getLocation] ox oy
+        set d [expr {abs($ox - $x) + abs($oy - $y)}]
         if {$distance eq {} || $d < $distance} {
-            set best $net
+            set best $other
             set distance $d
         }
     }
-    return $best
-}
-
-foreach entry $eco_new_flops inst $new_flops {
-    set clock [lindex $entry 3]
-    set port  [lindex $entry 4]
-    if {$port ne "core_clk"} {
-        error "eco: [$inst getName] is clocked by '$port'; new flops join the ungated core_clk tree only"
+    if {$best eq "NULL"} {
+        error "eco: no register of the base shares the clock of [$inst getName]"
     }
-}
-foreach inst $new_flops {
-    lassign [$inst getLocation] x y
-    set leaf [nearest_leaf $x $y]
-    if {$leaf eq "NULL"} {
-        error "eco: no leaf net of the core_clk register tree"
+    set leaf [[$best findITerm CLK] getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]] &&
+        ![string match {ICG*} [[[$driver getInst] getMaster] getName]]} {
+        error "eco: the clock net [$leaf getName] of [$best getName] is not a leaf of the tree"
     }
     [$inst findITerm CLK] connect $leaf
     touch $leaf
-    puts "eco: [$inst getName] on [$leaf getName]"
+    puts [format "eco: %s on %s with %s, %.1f um away" [$inst getName] [$leaf getName] [$best getName] [expr {$distance / 1000.0}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -496,22 +476,88 @@ dict for {chain flops} $chains {
 }
 close $channel
 
-# Placed and stitched, before routing, for the checks that need no wires
-write_db $work/placed.odb
-
 # ----------------------------------------------------------------------------
-# Routing
+# Proof
 # ----------------------------------------------------------------------------
 
-# Wires of every net whose pins changed or moved are taken up, and the
-# router reroutes them
+# The edited netlist, scan chains included, against the ECO netlist. Routing
+# and fill change no logic connection after this point.
+write_connectivity $work/final.tsv
+set verifier [list python3 $::env(FLOW_DIR)/eco_patch.py verify \
+    --database $work/final.tsv --eco $work/eco.json --liberty {*}$libraries --work $work/final_proof]
+if {[catch {exec {*}$verifier >@ stdout 2>@ stderr}]} {
+    error "eco: the edited database does not prove equal to the ECO netlist"
+}
+
+# ----------------------------------------------------------------------------
+# Nets to route
+# ----------------------------------------------------------------------------
+
+# Every net whose pins changed or moved is routed again. So is every kept net
+# with a wire or via on M1 to M3 over a new cell, which took the place of fill
+# there and brings its own pins: on route_03, each kept net at the router's
+# markers of a first trial was one of them.
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
     }
 }
+set boxes {}
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign [lindex $boxes 0] area_x0 area_y0 area_x1 area_y1
+foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set area_x0 [expr {min($area_x0, $bx0)}]
+    set area_y0 [expr {min($area_y0, $by0)}]
+    set area_x1 [expr {max($area_x1, $bx1)}]
+    set area_y1 [expr {max($area_y1, $by1)}]
+}
+set pin_layers [lmap name {M1 M2 M3} {[$db getTech] findLayer $name}]
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    $path_itr begin $wire
+    while {![dict exists $touched [$net getName]] && [$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                if {[$via getBottomLayer] ni $pin_layers} {
+                    continue
+                }
+            } elseif {[$shape getTechLayer] ni $pin_layers} {
+                continue
+            }
+            if {[$shape xMax] <= $area_x0 || [$shape xMin] >= $area_x1 ||
+                [$shape yMax] <= $area_y0 || [$shape yMin] >= $area_y1} {
+                continue
+            }
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {[$shape xMax] > $bx0 && [$shape xMin] < $bx1 && [$shape yMax] > $by0 && [$shape yMin] < $by1} {
+                    touch $net
+                    incr crossing
+                    break
+                }
+            }
+        }
+    }
+}
+puts "eco: $crossing kept nets run over a new cell on M1 to M3 and are routed again"
+
+# Their wires are taken up; the changed nets are listed for the router
+set channel [open $work/routed_nets.txt w]
 set rerouted 0
-foreach name [dict keys $touched] {
+foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
@@ -520,35 +566,56 @@ foreach name [dict keys $touched] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    puts $channel $name
     incr rerouted
 }
+close $channel
 puts "eco: $rerouted nets to route again ([elapsed])"
 global_connect
-log_cmd global_route -end_incremental {*}$grt_args
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-log_cmd detailed_route {*}$route_args
-puts "eco: detailed route done ([elapsed])"
+write_db $work/placed.odb
 
 # ----------------------------------------------------------------------------
-# Fill, checks and results
+# Kept wires as special nets
 # ----------------------------------------------------------------------------
 
-log_cmd filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_connectivity $work/final.tsv
-set verifier [list python3 $::env(FLOW_DIR)/eco_patch.py verify \
-    --database $work/final.tsv --eco $work/eco.json --liberty {*}$libraries --work $work/final_proof]
-if {[catch {exec {*}$verifier >@ stdout 2>@ stderr}]} {
-    error "eco: the routed database does not prove equal to the ECO netlist"
+# A detailed route of the whole die needs about 46 GB, since the router
+# takes up and routes every net in its first pass. The router's own session
+# (eco_route.tcl) therefore reads a DEF in which every net that keeps its
+# wires is a special net, with each wire segment and via as a special shape;
+# the router treats those as fixed and routes the changed nets alone.
+proc via_origin {shape} {
+    set point [$shape getViaXY]
+    if {[llength $point] == 2} {
+        return $point
+    }
+    return [list [$point getX] [$point getY]]
 }
 
-orfs_write_db $results/6_1_fill.odb
-file copy -force $base/6_final.sdc $results/6_1_fill.sdc
-file copy -force $base/6_final.sdc $results/5_route.sdc
-puts "eco: done ([elapsed])"
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                lassign [via_origin $shape] x y
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+write_def $work/route_in.def
+puts "eco: $held nets held as $shapes special shapes in route_in.def ([elapsed])"
