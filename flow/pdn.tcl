@@ -29,8 +29,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 21.6 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
 
+# The M1 and M2 rails overlap along every row, and pdngen fills the overlap
+# with a V1 cut every 36 nm: 4.18 million cuts in route_03. Detailed route
+# holds them in every routing window, and without them its first pass peaked
+# at 29.6 GB instead of 43.6 GB (runs/route_04.rst). A cut every 0.54 um keeps
+# the two rails joined at 15 times fewer cuts.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
+
 # Via arrays above M6 at the kit's cut spacing; pdngen's default pitch breaks it
-add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
