@@ -293,8 +293,8 @@ bound, and the cell count of section 7.3 decides. The legalizer moves only the n
 being locked, and no repair runs on the ECO database.
 
 The flags are ungated flops on the existing ``core_clk`` leaves of the root queue pointers, with no new clock
-buffer. They join the scan chain of the strip that holds the region, next to the LCK queue pointers, which
-makes that chain 8 flops longer.
+buffer. Each joins a scan chain after a chain flop of its own leaf, so that the shift path sees no skew
+between leaves, and the chains that take them grow by 8 flops in all.
 
 7. Verification
 ===============

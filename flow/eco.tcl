@@ -394,12 +394,16 @@ proc find_flop {plain_name} {
 }
 
 # Each new flop follows the nearest flop of a core_clk chain that is neither
-# a synchronizer stage nor followed by one; the next flop's SI, or the scan
-# output, then takes the new flop's QN
+# a synchronizer stage nor followed by one, on the new flop's own leaf where
+# the leaf has one: the shift path between two leaves misses hold by the
+# skew between them (30 ps at FF on route_03, with no buffer on the new
+# link). The next flop's SI, or the scan output, then takes the new flop's QN.
 foreach inst $new_flops {
     lassign [$inst getLocation] x y
+    set leaf [[$inst findITerm CLK] getNet]
     set best {}
     set distance {}
+    set rank {}
     dict for {chain flops} $chains {
         if {[dict get $chain_clock $chain] ne "core_clk"} {
             continue
@@ -415,11 +419,17 @@ foreach inst $new_flops {
             set other [find_flop $flop]
             lassign [$other getLocation] fx fy
             set d [expr {abs($fx - $x) + abs($fy - $y)}]
-            if {$distance eq {} || $d < $distance} {
+            set r [list [expr {[[$other findITerm CLK] getNet] ne $leaf}] $d]
+            if {$rank eq {} || [lindex $r 0] < [lindex $rank 0] ||
+                ([lindex $r 0] == [lindex $rank 0] && $d < [lindex $rank 1])} {
                 set best [list $chain $index $other]
                 set distance $d
+                set rank $r
             }
         }
+    }
+    if {[lindex $rank 0]} {
+        puts "eco: WARNING no chain flop on [$leaf getName] for [$inst getName]; its shift path crosses leaves"
     }
     lassign $best chain index previous
     set flops [dict get $chains $chain]
