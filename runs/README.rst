@@ -16,7 +16,8 @@ the SRAMs' typical-only model, with the SDC's doubled derate on it, and are esti
 ``route_02`` are the flow's at global route, after repair, and those of ``signoff_02`` are sign-off's on the
 routed database of ``route_02``, with its own extraction. Those of ``route_03`` at global route are the flow's
 with the fitted wire model (``runs/rc_correlation.rst``), and those of ``signoff_03`` are sign-off's timing
-checks on its routed database (``runs/route_03.rst``).
+checks on its routed database (``runs/route_03.rst``). Those of ``route_04`` at global route are the flow's,
+and those of ``signoff_04`` are the whole sign-off run's on its routed database (``runs/route_04.rst``).
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -33,6 +34,9 @@ signoff_02  sign-off of route_02    -198.5    -5,162.0    -36.3   none          
 route_03    global route            -46.8     -1,677.3    -6.5    8                 n/a     17,356
 route_03    GDS                     n/a       n/a         n/a     8                 0       17,356
 signoff_03  sign-off of route_03    -23.7     -92.3       -6.3    8                 0       17,356
+route_04    global route            +35.3     0.0         +9.3    none              n/a     n/a
+route_04    GDS                     n/a       n/a         n/a     none              0       18,108
+signoff_04  sign-off of route_04    +21.9     0.0         +1.0    none              0       18,108
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 
 Runs that judged one class on an existing database are listed in the next table.
@@ -43,4 +47,6 @@ Run                 Database                                    Result
 rc_correlation      ``route_02`` and its sign-off SPEF           fitted wire model, estimates within 3% at the median
 ir_run1, ir_run2    ``route_02``, new feed points                1.60% drop on both rails at 25 um
 shift_reset         ``route_02``, shift SDC with resets held     shift setup +669 ps at SS
+drt_memory          ``route_03``, first routing pass alone       43.6 GB; 29.6 GB without the M1-M2 rail cuts
+irv1                ``route_03``, grid with sparse rail cuts    1.62% VDD, 1.68% VSS
 ==================  ==========================================  ====================================================

@@ -39,7 +39,20 @@ Limit 10, move beyond 8 um      1,265   2               87.3 ps    0 (54.5 ps)  
 
 The fanout limit removes the slow branch level, and the move removes the long wires of the sparse branches. The
 limit also raised the hold buffers from 9,503 to 14,245, which says that it unbalanced the tree's branches
-against each other; which branches was not read. The run went on with the third tree.
+against each other; which branches was not read. ``scripts/check_clock_tree.tcl`` on the trees' databases
+(placement estimate) read the figures in the next table for ``core_clk``.
+
+==============================  ===================  ===================  ================================
+Tree                            Insertion at SS      Insertion at FF      Tree pins over 60 ps at TT
+==============================  ===================  ===================  ================================
+No fanout limit, no move        430.2 to 640.3 ps    264.3 to 423.0 ps    157, worst 249.6 ps
+Limit 10, no move               423.2 to 623.6 ps    263.9 to 382.5 ps    88, worst 109.8 ps
+Limit 10, move beyond 20 um     438.9 to 656.6 ps    269.2 to 401.4 ps    6, worst 74.0 ps (a dummy load)
+==============================  ===================  ===================  ================================
+
+The insertion spread is about the same in the three, so the tree's range does not explain the added hold
+buffers; the local skew between neighbouring registers, which was not read, is the likely cause. The run went
+on with the third tree.
 
 3. Detailed route memory
 ========================
@@ -87,3 +100,95 @@ The tree cloned the 508 clock gates into 1,788 copies and moved 125 tree buffers
 inserted 1,414 buffers in 603 nets for slew and capacitance, met setup with its 35 ps margin and hold with its
 10 ps margin, and the incremental route after it left both met (+35.3 ps at SS, hold +22.3 ps at SS and +9.3 ps
 at FF), so the second repair round of ``flow/grt.tcl`` did not run. Global route took 1 h 17 min and 4.4 GB.
+
+5. Detailed route, GDS and final report
+=======================================
+
+Detailed route ended with no marker (52,137 after the first pass, 11,359 after the second). It took 1 h 52 min
+on 6 threads, and its process peaked at 47.5 GB (GNU time's maximum resident size; 46.4 GB by the run's own
+sampling every 30 s). A 16 GB swap file was present as a safeguard and held 2 MB during the route, so the route
+fitted in the machine's 47 GB with nothing to spare, and a machine without swap may not hold it. The sparse
+rail cuts of ``flow/pdn.tcl`` (section 3) are the change meant to bring it down; no full route has used them
+yet. Fill, the final database and the GDS followed. The final database holds 119,431 cells and
+macros apart from fill and taps, 18,108 um2 of standard cells (17,356 in ``route_03``), 9,375 clock buffers,
+2,296 clock gates and clones and 30,962 repair buffers; the flow's own drop analysis read 7.1 mV on VDD and
+8.1 mV on VSS.
+
+.. image:: route_04_floorplan.png
+   :alt: routed database of route_04 with macros, enqueue columns, walker region and clock tree
+   :width: 520
+
+6. Sign-off
+===========
+
+``make signoff`` ran in the run's worktree on its results (``signoff_04``: the whole ``signoff`` run, then the
+project's own checks), 47 minutes for the ``signoff`` run. The tool's last line was:
+
+::
+
+    SIGNOFF FAIL hibiscus_oam-base (not signed off): 24 passed; failed: rtl, slack; open: clocks,
+    electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rtl`` and ``slack`` failed only on their pending rows, under which nothing failed any more: the RTL proof
+passes on the routed netlist with every register kept, and setup and hold are met at every corner in both
+modes. Both rows were removed. The open lines were:
+
+::
+
+    OPEN  clocks      port_skew/func/SS/core_clk: 0.10026 ns (at most 0.0625),
+                      u_regs.small_data[17]$_SDFF_PN0_/CLK at 0.6588, mean 0.5585; 34 of 1854 port
+                      registers over (TT 0.0786 ns on 13, FF 0.0687 ns on 11)
+    OPEN  electrical  slew/func/SS: 223 pins over; worst place15539/A 0.4626 ns (at most 0.32)
+                      (96 at TT, 98 at FF; the same in shift mode)
+    OPEN  record      no passing run yet
+
+The figures are given in the table below with those of ``signoff_03`` (sign-off at SS unless a corner is
+named).
+
+===============================  ==============================  ==============================
+Figure                           ``signoff_03`` (``route_03``)   ``signoff_04`` (``route_04``)
+===============================  ==============================  ==============================
+Setup WNS at SS                  -23.7 ps, 8 endpoints           +21.9 ps
+Hold WNS                         -6.3 ps at FF, 6 endpoints      +1.0 ps at FF, +16.8 ps at SS
+Data slew over 320 ps            287 pins, worst 473.4 ps        223 pins, worst 462.6 ps
+Clock slew at register pins      6 of 20,059 over 60 ps at TT    met (worst 54.4 ps)
+Port register skew at SS         met                             100.3 ps against 62.5 ps
+RTL proof                        not run                         passes
+Router markers, DRC, LVS         0, not run, not run             0, pass, pass
+Static drop                      1.62% / 1.59%                   1.64% worst rail
+Cells placed, cell area          110,835, 17,356 um2             119,419, 18,108 um2
+Utilization                      not read                        61.1% (own check 60.7%, pass)
+SLVT share                       not read                        4.9% (own check, pass)
+===============================  ==============================  ==============================
+
+Equivalence, gate-level simulation, the bench, coverage (98.4% lines, 95.6% branches), mutants (100% and 95%
+of control mutants), crossings, power (124.4 mW), DRC and LVS passed. ``scripts/check_clock_tree.tcl`` on
+sign-off's parasitics failed on 29 tree pins over 60 ps at TT, the worst 244 ps at the input of the dummy load
+``clkload7`` and 127 ps at ``clkbuf_6_52__f_core_clk/A`` on the clock gates' tree; the register tree's leaf
+inputs, 152 over in ``route_03``, are no longer among them. Its insertion for ``core_clk`` was 442.9 to
+740.7 ps at SS (297.8 ps spread over registers and gates) and 274.5 to 461.5 ps at FF.
+
+The new port skew miss has the register port's registers (``u_regs``) clocked up to 100 ps after the mean of
+the port registers. It came with this run's tree, and which branch carries them was not read.
+
+``scripts/report_paths.tcl`` on the routed database with sign-off's SS parasitics gave the slack of the two loops
+and of each port interface at SS in func mode, in the table below.
+
+==============  =========  ==========  ===================================================================
+Group           Endpoints  Slack (ps)  Worst path
+==============  =========  ==========  ===================================================================
+visited_loop    2,116      +21.9       ``u_walker.w5_row[25]`` to ``u_walker.w6_valid``
+frontier_loop   1,822      +65.7       ``u_walker.rebuild[1][0]`` to ``u_walker.cur_valid``
+enq_in          576        +74.6       ``enq_in[87]`` to ``u_enq_pipe.stage1[87]``
+enq_stage       576        +494.4      ``u_enq_pipe.stage1[325]`` to ``u_enq_pipe.enq_out[325]``
+enq_out         576        +192.7      ``u_enq_pipe.enq_out[191]`` to ``enq_out[191]``
+north_in        654        +72.5       ``ccm_valid`` to ``u_state_arb.u_ccm_check.ccm_ready``
+north_out       1          +460.6      ``u_state_arb.u_ccm_check.ccm_ready`` to ``ccm_ready``
+south_in        69         +117.5      ``desc_ready`` to ``u_svc_arb.u_desc.output_record[62]``
+south_out       69         +372.9      ``u_regs.irq`` to ``irq``
+reg_in          50         +1,903.6    ``reg_req`` to ``u_reg_cdc.req_wdata[31]``
+reg_out         33         +2,168.2    ``u_reg_cdc.reg_rdata[15]`` to ``reg_rdata[15]``
+reg_mgmt        86         +4,364.7    ``u_mgmt_reset.u_sync.sync_out`` to ``u_reg_cdc.reg_rdata[29]``
+reg_to_core     48         +799.3      ``u_reg_cdc.req_addr[6]`` to ``u_regs.command_addr[6]``
+reg_to_mgmt     33         +814.9      ``u_regs.rdata[0]`` to ``u_reg_cdc.reg_rdata[0]``
+==============  =========  ==========  ===================================================================
