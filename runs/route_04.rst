@@ -168,6 +168,10 @@ sign-off's parasitics failed on 29 tree pins over 60 ps at TT, the worst 244 ps 
 inputs, 152 over in ``route_03``, are no longer among them. Its insertion for ``core_clk`` was 442.9 to
 740.7 ps at SS (297.8 ps spread over registers and gates) and 274.5 to 461.5 ps at FF.
 
+``scripts/check_scan_shift.tcl`` shifted through the eight chains of the final netlist in Icarus (seven chains of 2,951
+flops and one of 89, 20,746 in all) with no output or position mismatch (SCAN SHIFT PASS), and the Vt mix
+(SLVT 4.9%) and utilization (60.7% placed) checks passed.
+
 The new port skew miss has the register port's registers (``u_regs``) clocked up to 100 ps after the mean of
 the port registers. It came with this run's tree, and which branch carries them was not read.
 
