@@ -504,28 +504,81 @@ if {[catch {exec {*}$verifier >@ stdout 2>@ stderr}]} {
 # ----------------------------------------------------------------------------
 
 # Every net whose pins changed or moved is routed again. So is every kept net
-# with a wire or via on M1 to M3 over a new cell, which took the place of fill
-# there and brings its own pins: on route_03, each kept net at the router's
-# markers of a first trial was one of them.
+# whose wire or via on M1 or M2 comes within 20 nm of a pin or obstruction of
+# a new cell on the same layer: the new cells took the place of fill, and
+# the scan flops bring pins and obstructions on M2. The router checks no
+# fixed shape against another, so it does not see these. On route_03 they
+# were 9 shorts at sign-off; taking every kept net over a new cell on M1 to
+# M3 instead (185 nets on route_04) made the router outgrow 12 GB.
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
     }
 }
+
+# Pins and obstructions of the new cells on M1 and M2, in die coordinates
+set tech [$db getTech]
+set pin_layers [dict create [$tech findLayer M1] M1 [$tech findLayer M2] M2]
+set bloat 20
+set cell_shapes [dict create M1 {} M2 {}]
 set boxes {}
+proc place_box {inst box} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set bbox [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    switch [$inst getOrient] {
+        R0   { }
+        MX   { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+        MY   { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+        R180 {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        default { error "eco: [$inst getName] has orientation [$inst getOrient]" }
+    }
+    return [list [expr {[$bbox xMin] + $x0 - $::bloat}] [expr {[$bbox yMin] + $y0 - $::bloat}] \
+                 [expr {[$bbox xMin] + $x1 + $::bloat}] [expr {[$bbox yMin] + $y1 + $::bloat}]]
+}
 foreach inst $new_insts {
+    set master [$inst getMaster]
+    set geometry [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            lappend geometry {*}[$mpin getGeometry]
+        }
+    }
+    foreach box $geometry {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [dict exists $pin_layers $layer]} {
+            dict lappend cell_shapes [dict get $pin_layers $layer] [place_box $inst $box]
+        }
+    }
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 lassign [lindex $boxes 0] area_x0 area_y0 area_x1 area_y1
 foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
-    set area_x0 [expr {min($area_x0, $bx0)}]
-    set area_y0 [expr {min($area_y0, $by0)}]
-    set area_x1 [expr {max($area_x1, $bx1)}]
-    set area_y1 [expr {max($area_y1, $by1)}]
+    set area_x0 [expr {min($area_x0, $bx0 - $bloat)}]
+    set area_y0 [expr {min($area_y0, $by0 - $bloat)}]
+    set area_x1 [expr {max($area_x1, $bx1 + $bloat)}]
+    set area_y1 [expr {max($area_y1, $by1 + $bloat)}]
 }
-set pin_layers [lmap name {M1 M2 M3} {[$db getTech] findLayer $name}]
+
+proc meets {shape layer} {
+    foreach box [dict get $::cell_shapes $layer] {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set path_itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -539,30 +592,37 @@ foreach net [$block getNets] {
     while {![dict exists $touched [$net getName]] && [$path_itr getNextPath $path]} {
         while {[$path_itr getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                if {[$via getBottomLayer] ni $pin_layers} {
-                    continue
-                }
-            } elseif {[$shape getTechLayer] ni $pin_layers} {
-                continue
-            }
             if {[$shape xMax] <= $area_x0 || [$shape xMin] >= $area_x1 ||
                 [$shape yMax] <= $area_y0 || [$shape yMin] >= $area_y1} {
                 continue
             }
-            foreach box $boxes {
-                lassign $box bx0 by0 bx1 by1
-                if {[$shape xMax] > $bx0 && [$shape xMin] < $bx1 && [$shape yMax] > $by0 && [$shape yMin] < $by1} {
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                set layers {}
+                foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                    if {[dict exists $pin_layers $layer]} {
+                        lappend layers [dict get $pin_layers $layer]
+                    }
+                }
+            } elseif {[dict exists $pin_layers [$shape getTechLayer]]} {
+                set layers [list [dict get $pin_layers [$shape getTechLayer]]]
+            } else {
+                continue
+            }
+            foreach layer $layers {
+                if {[meets $shape $layer]} {
                     touch $net
                     incr crossing
                     break
                 }
             }
+            if {[dict exists $touched [$net getName]]} {
+                break
+            }
         }
     }
 }
-puts "eco: $crossing kept nets run over a new cell on M1 to M3 and are routed again"
+puts "eco: $crossing kept nets come near a pin or obstruction of a new cell on M1 or M2 and are routed again"
 
 # Their wires are taken up; the changed nets are listed for the router
 set channel [open $work/routed_nets.txt w]
@@ -592,7 +652,12 @@ write_db $work/placed.odb
 # takes up and routes every net in its first pass. The router's own session
 # (eco_route.tcl) therefore reads a DEF in which every net that keeps its
 # wires is a special net, with each wire segment and via as a special shape;
-# the router treats those as fixed and routes the changed nets alone.
+# the router treats those as fixed and routes the changed nets alone. Only
+# the shapes inside a window around the changed nets are written: with every
+# shape of the die, the router of route_04's ECO grew past 12 GB in its first
+# pass. The window is the changed nets' pins and the new cells, widened by
+# ECO_ROUTE_MARGIN (um, 10 by default), and eco_finish.tcl fails if a wire of
+# a changed net leaves it.
 proc via_origin {shape} {
     set point [$shape getViaXY]
     if {[llength $point] == 2} {
@@ -600,6 +665,47 @@ proc via_origin {shape} {
     }
     return [list [$point getX] [$point getY]]
 }
+
+set margin_um [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 10}]
+set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+set window {}
+proc widen {box} {
+    global window
+    lassign $box x0 y0 x1 y1
+    if {$window eq {}} {
+        set window $box
+    } else {
+        lassign $window wx0 wy0 wx1 wy1
+        set window [list [expr {min($wx0, $x0)}] [expr {min($wy0, $y0)}] [expr {max($wx1, $x1)}] [expr {max($wy1, $y1)}]]
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        widen [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        widen [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach box $boxes {
+    widen $box
+}
+set die [$block getDieArea]
+lassign $window wx0 wy0 wx1 wy1
+set window [list [expr {max([$die xMin], $wx0 - $margin)}] [expr {max([$die yMin], $wy0 - $margin)}] \
+                 [expr {min([$die xMax], $wx1 + $margin)}] [expr {min([$die yMax], $wy1 + $margin)}]]
+lassign $window wx0 wy0 wx1 wy1
+set channel [open $work/route_window.txt w]
+puts $channel $window
+close $channel
+puts [format "eco: route window (%.1f %.1f) to (%.1f %.1f) um" \
+    [expr {$wx0 / 1000.0}] [expr {$wy0 / 1000.0}] [expr {$wx1 / 1000.0}] [expr {$wy1 / 1000.0}]]
 
 set held 0
 set shapes 0
@@ -613,6 +719,9 @@ foreach net [$block getNets] {
     while {[$path_itr getNextPath $path]} {
         while {[$path_itr getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
+            if {[$shape xMax] < $wx0 || [$shape xMin] > $wx1 || [$shape yMax] < $wy0 || [$shape yMin] > $wy1} {
+                continue
+            }
             if {[$shape isVia]} {
                 lassign [via_origin $shape] x y
                 set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
@@ -628,4 +737,4 @@ foreach net [$block getNets] {
     incr held
 }
 write_def $work/route_in.def
-puts "eco: $held nets held as $shapes special shapes in route_in.def ([elapsed])"
+puts "eco: $held nets held, $shapes special shapes in the window, in route_in.def ([elapsed])"

@@ -90,6 +90,13 @@ proc find_via {name} {
     error "eco: via $name of the router is not in the database"
 }
 
+# The router saw the kept wires only inside the route window of eco.tcl, so
+# every wire of a changed net must lie inside it
+set channel [open $work/route_window.txt]
+lassign [string trim [read $channel]] window_x0 window_y0 window_x1 window_y1
+close $channel
+set outside {}
+
 set encoder [odb::dbWireEncoder]
 set wires 0
 set no_route {}
@@ -129,6 +136,9 @@ dict for {name text} $changed {
                 if {[lindex $values 1] ne "*"} {
                     set y [lindex $values 1]
                 }
+                if {$x < $window_x0 || $x > $window_x1 || $y < $window_y0 || $y > $window_y1} {
+                    dict set outside $name 1
+                }
                 if {[llength $values] == 3} {
                     $encoder addPoint $x $y [lindex $values 2]
                 } else {
@@ -164,7 +174,10 @@ if {[llength $no_route]} {
         }
     }
 }
-puts "eco: wires of $wires changed nets taken from the router ([elapsed])"
+if {[dict size $outside]} {
+    error "eco: [dict size $outside] changed nets leave the route window: [lrange [dict keys $outside] 0 9]"
+}
+puts "eco: wires of $wires changed nets taken from the router, all inside the route window ([elapsed])"
 
 # ----------------------------------------------------------------------------
 # Fill and result

@@ -110,11 +110,28 @@ file delete -force $work/route_drc.rpt
 detailed_route {*}$route_args
 puts "eco: detailed route done ([elapsed])"
 
+# A kept net is freed only if all its pins lie inside the route window of
+# eco.tcl, outside which the router sees no kept wire
+set channel [open $work/route_window.txt]
+lassign [string trim [read $channel]] window_x0 window_y0 window_x1 window_y1
+close $channel
 set held {}
 foreach name [marker_nets $work/route_drc.rpt] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set inside 1
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[$box xMin] < $window_x0 || [$box xMax] > $window_x1 || [$box yMin] < $window_y0 || [$box yMax] > $window_y1} {
+            set inside 0
+        }
+    }
+    if {$inside && [llength [$net getBTerms]] == 0} {
         lappend held $name
+    } else {
+        puts "eco: $name at a marker reaches outside the route window and stays"
     }
 }
 if {[llength $held] && $pass < $last_pass} {
