@@ -106,13 +106,13 @@ at FF), so the second repair round of ``flow/grt.tcl`` did not run. Global route
 
 Detailed route ended with no marker (52,137 after the first pass, 11,359 after the second). It took 1 h 52 min
 on 6 threads, and its process peaked at 47.5 GB (GNU time's maximum resident size; 46.4 GB by the run's own
-sampling every 30 s). A 16 GB swap file was present as a safeguard and held 2 MB during the route, so the route
-fitted in the machine's 47 GB with nothing to spare, and a machine without swap may not hold it. The sparse
-rail cuts of ``flow/pdn.tcl`` (section 3) are the change meant to bring it down; no full route has used them
-yet. Fill, the final database and the GDS followed. The final database holds 119,431 cells and
-macros apart from fill and taps, 18,108 um2 of standard cells (17,356 in ``route_03``), 9,375 clock buffers,
-2,296 clock gates and clones and 30,962 repair buffers; the flow's own drop analysis read 7.1 mV on VDD and
-8.1 mV on VSS.
+sampling every 30 s). A 16 GB swap file was present as a safeguard (removed after the run) and held 2 MB during
+the route, so the route fitted in the machine's 47 GB with nothing to spare, and a machine without swap may not
+hold it. The sparse rail cuts of ``flow/pdn.tcl`` (section 3) are the change meant to bring it down; no full
+route has used them yet. Fill, the final database and the GDS followed. The final database holds 119,431 cells
+and macros apart from fill and taps, 18,108 um2 of standard cells (17,356 in ``route_03``), 9,375 clock buffers,
+2,296 clock gates and clones and 30,962 repair buffers; the flow's own drop analysis read 7.1 mV on VDD and 8.1
+mV on VSS.
 
 .. image:: route_04_floorplan.png
    :alt: routed database of route_04 with macros, enqueue columns, walker region and clock tree
