@@ -1,0 +1,740 @@
+# ----------------------------------------------------------------------------
+# close.tcl    closing ECO on the routed base database
+# ----------------------------------------------------------------------------
+
+# Run by close.mk through the flow's 'run' target, so that the flow's
+# settings are in the environment, once for each step in CLOSE_STEP:
+#   repair    repairs, legalization, incremental global route, first windows
+#   window    detailed route of window CLOSE_WINDOW, one router run a session
+#   plan      nets that the pass's markers name, and the next pass's windows
+#   finish    fill, extraction, figures, report and results
+# CLOSE_OUT names the result stem (7_close), CLOSE_DEF the DEF for the GDS.
+# The steps hand over the database and their lists through OBJECTS_DIR.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set step    $::env(CLOSE_STEP)
+set results $::env(RESULTS_DIR)
+set out     $::env(CLOSE_OUT)
+set work    $::env(OBJECTS_DIR)/$out
+set started [clock seconds]
+
+proc elapsed {} {
+    return [format "%.1f min" [expr {([clock seconds] - $::started) / 60.0}]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing figures
+# ----------------------------------------------------------------------------
+
+# Both corners as the flow loads them (CORNERS, SLOW_ and FAST_LIB_FILES)
+proc read_timing_libraries {} {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
+
+# The platform's extraction rules with the cut resistances of layer_rc.tcl,
+# as in the flow's final report; on route_03 this wrote the same SPEF as
+# sign-off's SS extraction. ASAP7 has one rule set, which serves both
+# corners, and each corner reads it on its own, as sign-off does. Port
+# budgets count from the mean clock arrival, which needs the tree's
+# parasitics, so the constraints are read after them.
+proc extract_and_constrain {spef} {
+    source $::env(LAYER_PARASITICS_FILE)
+    define_process_corner -ext_model_index 0 X
+    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+    log_cmd write_spef $spef
+    foreach corner $::env(CORNERS) {
+        log_cmd read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    log_cmd read_sdc $::env(HIBISCUS_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Setup at the slow corner, hold at both, slew and capacitance at the slow
+# corner; one row of the report table each call
+proc endpoints_failing {corner side} {
+    set count 0
+    foreach end [sta::find_timing_paths -path_delay $side -scenes [sta::find_scene $corner] \
+                     -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        if {[$end slack] < 0} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc limit_violators {corner check} {
+    sta::with_output_to_variable text [list report_check_types -$check -scenes $corner -violators -digits 1]
+    return [regexp -all {\(VIOLATED\)} $text]
+}
+
+proc figures {stage} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set row [list $stage \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+        [endpoints_failing slow max] \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
+        [endpoints_failing slow min] \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+        [endpoints_failing fast min] \
+        [limit_violators slow max_slew] \
+        [limit_violators slow max_capacitance]]
+    puts [format "close: %s setup %.1f ps, TNS %.1f ps, %d failing at slow; hold %.1f ps, %d failing at slow; hold %.1f ps, %d failing at fast; %d slew and %d capacitance violations at slow" {*}$row]
+    return $row
+}
+
+# Figures and counts that later steps add to the report
+proc note {key value} {
+    set channel [open $::work.notes a]
+    puts $channel [list $key $value]
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Windows of the detailed route
+# ----------------------------------------------------------------------------
+
+# The detailed router's passes over the whole die grew past 14 GB here
+# whatever the change (runs/close_03.rst), so the cleared nets are routed in
+# windows. For each window the die area and the gcell grid are cut to it,
+# and every other signal net is special (held): a net with a wire keeps it
+# as special wiring, which the router routes around and leaves alone. A held
+# net's wire is detached meanwhile and its guides are taken off, since the
+# router rejects guides of a special net (DRT-0218); both go back unchanged.
+# A second router run in one session misreads its access points (DRT-0229),
+# so each window is a session of its own.
+proc grid_setup {} {
+    set ::grid    [$::block getGCellGrid]
+    set ::grid_x  [$::grid getGridX]
+    set ::grid_y  [$::grid getGridY]
+    set ::step_x  [expr {[lindex $::grid_x 1] - [lindex $::grid_x 0]}]
+    set ::step_y  [expr {[lindex $::grid_y 1] - [lindex $::grid_y 0]}]
+    set die       [$::block getDieArea]
+    set ::die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set ::cell    [expr {10 * $::step_x}]
+}
+
+proc area {box} {
+    lassign $box x_low y_low x_high y_high
+    return [expr {double($x_high - $x_low) * ($y_high - $y_low)}]
+}
+
+# Box of a net over its pins and guides, with a margin of four gcells for
+# the router to leave the guides, and the cells of a coarse grid (ten
+# gcells) that its guides cover
+proc net_box {net} {
+    set box [$net getTermBBox]
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set cells [dict create]
+    foreach guide [$net getGuides] {
+        set other [$guide getBox]
+        set box [list [expr {min([lindex $box 0], [$other xMin])}] [expr {min([lindex $box 1], [$other yMin])}] \
+                      [expr {max([lindex $box 2], [$other xMax])}] [expr {max([lindex $box 3], [$other yMax])}]]
+        for {set x [expr {[$other xMin] / $::cell}]} {$x <= [$other xMax] / $::cell} {incr x} {
+            for {set y [expr {[$other yMin] / $::cell}]} {$y <= [$other yMax] / $::cell} {incr y} {
+                dict set cells $x,$y 1
+            }
+        }
+    }
+    lassign $box x_low y_low x_high y_high
+    lassign $::die_box die_x_low die_y_low die_x_high die_y_high
+    return [list [expr {max($die_x_low, $x_low - 4 * $::step_x)}] [expr {max($die_y_low, $y_low - 4 * $::step_y)}] \
+                 [expr {min($die_x_high, $x_high + 4 * $::step_x)}] [expr {min($die_y_high, $y_high + 4 * $::step_y)}] \
+                 [$net getName] [dict keys $cells]]
+}
+
+# The router's memory follows the area that the routed nets' guides cover,
+# about 0.6 GB for each percent of the die here, and its time follows the
+# window's area. The windows come from halving the die, the longer side
+# first: nets that lie wholly in one half go on with it, and those that
+# cross the cut are planned again on their own. A group whose guides cover
+# at most CLOSE_COVER_PCT of the die is one window, around its nets.
+proc cover {boxes} {
+    set cells [dict create]
+    foreach box $boxes {
+        foreach key [lindex $box 5] {
+            dict set cells $key 1
+        }
+    }
+    return [expr {100.0 * [dict size $cells] * $::cell * $::cell / [area $::die_box]}]
+}
+
+proc window_of {boxes} {
+    set window [lrange [lindex $boxes 0] 0 3]
+    set names {}
+    foreach box $boxes {
+        lassign $box x_low y_low x_high y_high name
+        set window [list [expr {min([lindex $window 0], $x_low)}] [expr {min([lindex $window 1], $y_low)}] \
+                         [expr {max([lindex $window 2], $x_high)}] [expr {max([lindex $window 3], $y_high)}]]
+        lappend names $name
+    }
+    return [list {*}$window $names]
+}
+
+proc plan {boxes x_low y_low x_high y_high {forced {}}} {
+    if {![llength $boxes]} {
+        return {}
+    }
+    if {[cover $boxes] <= $::env(CLOSE_COVER_PCT)} {
+        return [list [window_of $boxes]]
+    }
+    set axis $forced
+    if {$axis eq {}} {
+        set axis [expr {$x_high - $x_low >= $y_high - $y_low ? "x" : "y"}]
+    }
+    set low {}
+    set high {}
+    set crossing {}
+    if {$axis eq "x"} {
+        set cut [expr {($x_low + $x_high) / 2}]
+        foreach box $boxes {
+            if {[lindex $box 2] <= $cut} {
+                lappend low $box
+            } elseif {[lindex $box 0] >= $cut} {
+                lappend high $box
+            } else {
+                lappend crossing $box
+            }
+        }
+        set windows [concat [plan $low $x_low $y_low $cut $y_high] [plan $high $cut $y_low $x_high $y_high]]
+        set other y
+    } else {
+        set cut [expr {($y_low + $y_high) / 2}]
+        foreach box $boxes {
+            if {[lindex $box 3] <= $cut} {
+                lappend low $box
+            } elseif {[lindex $box 1] >= $cut} {
+                lappend high $box
+            } else {
+                lappend crossing $box
+            }
+        }
+        set windows [concat [plan $low $x_low $y_low $x_high $cut] [plan $high $x_low $cut $x_high $y_high]]
+        set other x
+    }
+
+    # Nets across the cut are planned again over the whole region, split the
+    # other way when they all crossed; when they cross both ways, they are
+    # taken in order of their left ends, in groups within the cover
+    if {[llength $crossing] < [llength $boxes]} {
+        return [concat $windows [plan $crossing $x_low $y_low $x_high $y_high]]
+    }
+    if {$forced eq {}} {
+        return [concat $windows [plan $crossing $x_low $y_low $x_high $y_high $other]]
+    }
+    set group {}
+    foreach box [lsort -integer -index 0 $crossing] {
+        if {[llength $group] && [cover [concat $group [list $box]]] > $::env(CLOSE_COVER_PCT)} {
+            lappend windows [window_of $group]
+            set group {}
+        }
+        lappend group $box
+    }
+    lappend windows [window_of $group]
+    return $windows
+}
+
+proc write_windows {nets} {
+    set windows [plan [lmap net $nets {net_box $net}] {*}$::die_box]
+    set channel [open $::work.windows w]
+    puts $channel [list set windows $windows]
+    close $channel
+    set channel [open $::work.windows.count w]
+    puts $channel [llength $windows]
+    close $channel
+    file delete $::work.markers
+    puts "close: [llength $nets] nets to route in [llength $windows] windows ([elapsed])"
+}
+
+# ----------------------------------------------------------------------------
+# Step repair: database and figures before
+# ----------------------------------------------------------------------------
+
+if {$step eq "repair"} {
+    foreach file [glob -nocomplain $work.*] {
+        file delete $file
+    }
+    read_timing_libraries
+    log_cmd read_db $results/6_final.odb
+    set block [ord::get_db_block]
+    extract_and_constrain $work.before.spef
+    note before [figures before]
+
+    # What each repair changes is found against this record of the cells,
+    # their places and every net's pins
+    set master_of [dict create]
+    set place_of  [dict create]
+    foreach inst [$block getInsts] {
+        dict set master_of [$inst getName] [[$inst getMaster] getName]
+        dict set place_of  [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+    }
+
+    proc net_pins {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        return [lsort $pins]
+    }
+
+    set pins_of [dict create]
+    foreach net [$block getNets] {
+        dict set pins_of [$net getName] [net_pins $net]
+    }
+
+    log_cmd remove_fillers
+
+    # The router's settings of the base
+    source $::env(FASTROUTE_TCL)
+    source $::env(FLOW_DIR)/grt_setup.tcl
+    set grt_args {-congestion_iterations 12 -allow_congestion -verbose}
+    log_cmd global_route -start_incremental {*}$grt_args
+}
+
+# ----------------------------------------------------------------------------
+# Step repair: slew, setup and hold
+# ----------------------------------------------------------------------------
+
+if {$step eq "repair"} {
+    # The resizer can't estimate a changed net while the SPEF is read
+    # (EST-0104), so changed nets are timed without wire until the extraction
+    # after routing (EST-0027)
+    log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+    # repair_design judges a wire by its own Steiner estimate, so a net whose
+    # route detours or runs long keeps its extracted slew. Each such net gets
+    # a buffer midway from its driver to the loads that still fail at the
+    # slow corner; the reroute then splits its wire.
+    sta::with_output_to_variable text {report_check_types -max_slew -scenes slow -violators -digits 1}
+    set failing [dict create]
+    foreach line [split $text \n] {
+        if {![string match "*(VIOLATED)" [string trim $line]]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        dict lappend failing [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set split 0
+    dict for {net_name loads} $failing {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set x 0.0
+        set y 0.0
+        foreach pin $loads {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x / [llength $loads]}]
+            set y [expr {$y + $load_y / [llength $loads]}]
+        }
+        set location [list [expr {($driver_x + $x) / 2000.0}] [expr {($driver_y + $y) / 2000.0}]]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $location \
+            -buffer_name close_slew_$split -net_name close_slew_net_$split
+        incr split
+    }
+    puts "close: $split nets split for extracted slew"
+    note split $split
+
+    # Unchanged nets carry the extraction, so setup keeps only a small margin
+    # for the changed ones
+    log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+    log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    puts "close: repairs done ([elapsed])"
+}
+
+# ----------------------------------------------------------------------------
+# Step repair: placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+if {$step eq "repair"} {
+    set changed [dict create]
+    set new_cells 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $master_of $name]} {
+            dict set changed $inst 1
+            incr new_cells
+        } elseif {[dict get $master_of $name] ne [[$inst getMaster] getName]} {
+            dict set changed $inst 1
+            incr resized
+        }
+    }
+    set removed 0
+    dict for {name master} $master_of {
+        if {[$block findInst $name] eq "NULL" && ![[[ord::get_db] findMaster $master] isFiller]} {
+            incr removed
+        }
+    }
+    puts "close: $new_cells cells added, $resized resized, $removed removed"
+    note cells [list $new_cells $resized $removed]
+
+    # The enqueue columns and the walker region are exclusive, so a new cell
+    # that the resizer put inside one joins its group rather than being
+    # pushed out
+    foreach inst [dict keys $changed] {
+        if {[$inst getGroup] ne "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach region [$block getRegions] {
+            set box [lindex [$region getBoundaries] 0]
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                [lindex [$region getGroups] 0] addInst $inst
+                puts "close: [$inst getName] joins [$region getName]"
+            }
+        }
+    }
+
+    # Every other cell is locked while these are legalized
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $changed $inst] || ![$inst isPlaced]} {
+            continue
+        }
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    log_cmd detailed_placement
+    dict for {inst value} $status {
+        $inst setPlacementStatus $value
+    }
+    check_placement -verbose
+
+    set moved 0
+    foreach inst [dict keys $changed] {
+        set name [$inst getName]
+        if {[dict exists $place_of $name] && [dict get $place_of $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+            incr moved
+        }
+    }
+    puts "close: $moved resized cells moved in legalization ([elapsed])"
+}
+
+# ----------------------------------------------------------------------------
+# Step repair: nets to route again
+# ----------------------------------------------------------------------------
+
+if {$step eq "repair"} {
+    # Nets whose pins changed, and every net of a new or resized cell, lose
+    # their wires and are routed again
+    set touched [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins_of $name] || [dict get $pins_of $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    foreach inst [dict keys $changed] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set cleared {}
+    dict for {name net} $touched {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend cleared $net
+        }
+    }
+    puts "close: [llength $cleared] nets to route again ([elapsed])"
+    note cleared [llength $cleared]
+
+    global_connect
+    log_cmd global_route -end_incremental {*}$grt_args
+
+    grid_setup
+    write_windows $cleared
+    log_cmd write_db $work.route.odb
+}
+
+# ----------------------------------------------------------------------------
+# Step window: detailed route of one window
+# ----------------------------------------------------------------------------
+
+proc hold {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        $::path_itr begin $wire
+        while {[$::path_itr getNextPath $::path]} {
+            while {[$::path_itr getNextShape $::path_shape]} {
+                set box [odb::dbWirePathShape_shape_get $::path_shape]
+                if {[$box isVia]} {
+                    set point [odb::dbWirePathShape_point_get $::path_shape]
+                    set via   [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getVia]
+                    }
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                } else {
+                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                }
+            }
+        }
+        odb::dbWire_detach $wire
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        odb::dbGuide_destroy $guide
+    }
+    $net setSpecial
+    return [list $net $wire $guides]
+}
+
+proc release {entry} {
+    lassign $entry net wire guides
+    odb::dbNet_destroySWires $net
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+        odb::dbWire_attach $wire $net
+    }
+    foreach guide $guides {
+        lassign $guide layer via_layer x_low y_low x_high y_high congested jumper connected
+        set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_low $y_low $x_high $y_high] $congested]
+        $new setIsJumper $jumper
+        $new setIsConnectedToTerm $connected
+    }
+}
+
+# A window's first grid line and count, snapped outward to the gcell grid
+proc grid_span {lines low high} {
+    set step  [expr {[lindex $lines 1] - [lindex $lines 0]}]
+    set first [expr {max(0, int(floor(($low - [lindex $lines 0]) / double($step))))}]
+    set last  [expr {min([llength $lines] - 1, int(ceil(($high - [lindex $lines 0]) / double($step))))}]
+    return [list [lindex $lines $first] [expr {$last - $first + 1}]]
+}
+
+proc set_grid {x_origin x_count y_origin y_count} {
+    $::grid resetGrid
+    $::grid addGridPatternX $x_origin $x_count $::step_x
+    $::grid addGridPatternY $y_origin $y_count $::step_y
+}
+
+if {$step eq "window"} {
+    log_cmd read_db $work.route.odb
+    set block [ord::get_db_block]
+    grid_setup
+    source $work.windows
+    lassign [lindex $windows $::env(CLOSE_WINDOW)] x_low y_low x_high y_high names
+    set routed [dict create]
+    foreach name $names {
+        dict set routed $name 1
+    }
+
+    set path_itr   [odb::dbWirePathItr]
+    set path       [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set held {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $routed [$net getName]]} {
+            lappend held [hold $net]
+        }
+    }
+
+    # The router crashes writing its access points over those that an
+    # earlier run left (dbITerm::setAccessPoint)
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+
+    lassign [grid_span $grid_x $x_low $x_high] x_origin x_count
+    lassign [grid_span $grid_y $y_low $y_high] y_origin y_count
+    set x_end [expr {$x_origin + ($x_count - 1) * $step_x}]
+    set y_end [expr {$y_origin + ($y_count - 1) * $step_y}]
+    if {$x_end >= [lindex $grid_x end]} {
+        set x_end [lindex $die_box 2]
+    }
+    if {$y_end >= [lindex $grid_y end]} {
+        set y_end [lindex $die_box 3]
+    }
+    set_grid $x_origin $x_count $y_origin $y_count
+    $block setDieArea [odb::new_Rect $x_origin $y_origin $x_end $y_end]
+    puts [format "close: window %d, (%.1f %.1f) to (%.1f %.1f) um, %d nets, %d held" $::env(CLOSE_WINDOW) \
+        [expr {$x_origin / 1000.0}] [expr {$y_origin / 1000.0}] [expr {$x_end / 1000.0}] [expr {$y_end / 1000.0}] \
+        [llength $names] [llength $held]]
+
+    set report $work.route_$::env(CLOSE_WINDOW).rpt
+    log_cmd detailed_route -verbose 1 -droute_end_iter $::env(CLOSE_ROUTE_ITERATIONS) -output_drc $report
+
+    $block setDieArea [odb::new_Rect {*}$die_box]
+    set_grid [lindex $grid_x 0] [llength $grid_x] [lindex $grid_y 0] [llength $grid_y]
+    foreach entry $held {
+        release $entry
+    }
+
+    # Nets that the window's markers name, for the next pass
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set channel [open $work.markers a]
+    foreach line [split $text \n] {
+        if {[string match "*srcs:*" $line]} {
+            foreach word [lrange $line 1 end] {
+                if {[string match "net:*" $word]} {
+                    puts $channel [string range $word 4 end]
+                }
+            }
+        }
+    }
+    close $channel
+    log_cmd write_db $work.route.odb
+    puts "close: window done ([elapsed])"
+}
+
+# ----------------------------------------------------------------------------
+# Step plan: the next pass
+# ----------------------------------------------------------------------------
+
+# Markers that a window leaves lie mostly against held wires, which the
+# router can't move. Every net that a marker names loses its wire and is
+# routed again in the next pass, with its neighbours free, for up to two
+# more passes. Its guides are then its pins' box, two gcells wider, on every
+# routing layer: the base's guides no longer match every pin, and the global
+# router does not take up a net whose wire alone was removed.
+if {$step eq "plan"} {
+    log_cmd read_db $work.route.odb
+    set block [ord::get_db_block]
+    grid_setup
+    set names {}
+    if {[file exists $work.markers]} {
+        set channel [open $work.markers]
+        set names [lsort -unique [split [string trim [read $channel]] \n]]
+        close $channel
+    }
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    note markers_$::env(CLOSE_PASS) [llength $nets]
+    puts "close: pass $::env(CLOSE_PASS) left markers on [llength $nets] nets"
+    if {$::env(CLOSE_PASS) >= 3} {
+        set nets {}
+    }
+
+    set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+            lappend layers $layer
+        }
+    }
+    lassign $die_box die_x_low die_y_low die_x_high die_y_high
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set box [$net getTermBBox]
+        set x_low  [expr {max($die_x_low, (([$box xMin] - $die_x_low) / $step_x - 2) * $step_x + $die_x_low)}]
+        set y_low  [expr {max($die_y_low, (([$box yMin] - $die_y_low) / $step_y - 2) * $step_y + $die_y_low)}]
+        set x_high [expr {min($die_x_high, (([$box xMax] - $die_x_low) / $step_x + 3) * $step_x + $die_x_low)}]
+        set y_high [expr {min($die_y_high, (([$box yMax] - $die_y_low) / $step_y + 3) * $step_y + $die_y_low)}]
+        foreach layer $layers {
+            set guide [odb::dbGuide_create $net $layer $layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0]
+            $guide setIsConnectedToTerm 1
+        }
+    }
+    write_windows $nets
+    log_cmd write_db $work.route.odb
+}
+
+# ----------------------------------------------------------------------------
+# Step finish: fill, figures after, report and results
+# ----------------------------------------------------------------------------
+
+if {$step eq "finish"} {
+    read_timing_libraries
+    log_cmd read_db $work.route.odb
+    set block [ord::get_db_block]
+
+    set open 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr open
+        }
+    }
+    puts "close: $open signal nets without a wire"
+    set antennas [check_antennas -report_file $work.antennas.log]
+
+    log_cmd filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    extract_and_constrain $results/$out.spef
+    set after [figures after]
+
+    set notes [dict create]
+    set channel [open $work.notes]
+    foreach line [split [string trim [read $channel]] \n] {
+        dict set notes {*}$line
+    }
+    close $channel
+    set windows 0
+    foreach report [glob -nocomplain $work.route_*.rpt] {
+        incr windows
+    }
+    lassign [dict get $notes cells] new_cells resized removed
+
+    set report [open $::env(REPORTS_DIR)/$out.rpt w]
+    puts $report "Closing ECO on $results/6_final.odb"
+    puts $report "Parasitics extracted before and after with [file tail $::env(RCX_RULES)]; times in ps\n"
+    puts $report [format "%-8s %9s %9s %6s %9s %6s %9s %6s %6s %6s" \
+        Stage Setup TNS Ends "Hold SS" Ends "Hold FF" Ends Slew Cap]
+    foreach row [list [dict get $notes before] $after] {
+        puts $report [format "%-8s %9.1f %9.1f %6d %9.1f %6d %9.1f %6d %6d %6d" {*}$row]
+    }
+    puts $report ""
+    puts $report "Cells added $new_cells, resized $resized, removed $removed, nets split for slew [dict get $notes split]"
+    puts $report "Nets routed again [dict get $notes cleared], router sessions $windows"
+    foreach key [lsort [dict keys $notes markers_*]] {
+        puts $report "Nets named in markers after pass [string range $key 8 end]: [dict get $notes $key]"
+    }
+    puts $report "Signal nets without a wire $open, antenna check $antennas\n"
+    close $report
+
+    set report $::env(REPORTS_DIR)/$out.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+    report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
+    report_checks -path_delay min -scenes slow -group_path_count 5 -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -scenes slow -violators -digits 1 >> $report
+
+    log_cmd write_db $results/$out.odb
+    log_cmd write_verilog -remove_cells [find_physical_only_masters] $results/$out.v
+    log_cmd write_sdc -no_timestamp $results/$out.sdc
+
+    # The DEF for the GDS, without routing obstructions as in the flow's
+    # final step
+    source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+    deleteRoutingObstructions
+    file mkdir [file dirname $::env(CLOSE_DEF)]
+    log_cmd write_def $::env(CLOSE_DEF)
+    puts "close: done ([elapsed])"
+}
