@@ -22,7 +22,10 @@ set_max_fanout 1000 [current_design]
 # at SS (placement estimate) from 65 to 2, worst 119 to 87 ps; a limit of
 # 8 um moved 1,265 for the same result. The hold buffers that the repair below
 # inserts were 14,245 without the move and 14,682 with it. The moved cells are
-# legalized with that repair.
+# legalized with that repair. The builder's dummy loads move with their driver:
+# left behind in route_04, clkload7 sat 97 um from its moved driver, whose net
+# then read 52.8 fF and 244 ps of slew at TT, and made the register port's
+# leaves 100 ps later than the mean of the port registers at SS.
 set ::tree_buffer_move_um 20.0
 proc ::centre_tree_buffers {limit_um} {
     set moved 0
@@ -57,6 +60,11 @@ proc ::centre_tree_buffers {limit_um} {
             continue
         }
         $inst setLocation $cx $cy
+        foreach iterm [[$out getNet] getITerms] {
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                [$iterm getInst] setLocation $cx $cy
+            }
+        }
         incr moved
     }
     puts "cts: $moved tree buffers moved to their loads' centre"

@@ -41,6 +41,42 @@ if {[::grt_corners "after the flow's repair"]} {
     ::grt_corners "after the second round"
 }
 
+# ----------------------------------------------------------------------------
+# Electrical repair after timing repair
+# ----------------------------------------------------------------------------
+
+# The flow repairs slew and capacitance ahead of its timing repair and the
+# incremental route of both. In route_04 the 5_1_grt report then still held
+# 243 pins over 320 ps at SS on 91 nets (net16136, 20 loads, 449.6 ps), and
+# sign-off read 223 after detailed route. One more repair_design on the final
+# global routes cleared all 91 nets with 137 buffers in under a minute
+# (runs/route_05.rst), so it runs here, and its changes are routed again.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_electrical_repair.rpt
+estimate_parasitics -global_routing
+# The new buffers add delay to data paths only. Hold is repaired again when a
+# corner reads under the flow's hold margin, which route_04 left at +9.3 ps at
+# the fast corner (sign-off: +1.0 ps)
+::grt_corners "after the electrical repair"
+set ::hold_short 0
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $::env(HOLD_SLACK_MARGIN)} {
+        set ::hold_short 1
+    }
+}
+if {$::hold_short} {
+    repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_hold.rpt
+    estimate_parasitics -global_routing
+    ::grt_corners "after the last hold repair"
+}
+
 set report $::env(REPORTS_DIR)/5_1_grt_timing.rpt
 report_clock_skew -digits 1 > $report
 foreach corner {slow fast} {
