@@ -452,8 +452,10 @@ buffers, and 152 leaf buffer inputs were over 60 ps at TT on sign-off's parasiti
 with a fanout limit of 10, which adds one branch level where the sinks are dense, and the limit is lifted once
 the tree stands. The builder also puts each branch buffer at the centre of its H-tree sub-region, which in
 sparse parts of the die (beside the macros and at the edges) lies up to 65 um from the leaf buffers it drives.
-Each tree buffer more than 8 um from the centre of its loads moves there, so that the long wire carries one
-load, the buffer's own input, and the first buffer of each gated tree stays beside its clock gate. Trials of
+Each tree buffer more than 20 um from the centre of its loads moves there, so that the long wire carries one
+load, the buffer's own input, and the first buffer of each gated tree stays beside its clock gate. The
+builder's dummy loads on a moved buffer's net move with it, since a dummy load left behind keeps the long wire
+(in ``route_04`` one such net held 52.8 fF and made the register port's leaves 100 ps late at SS). Trials of
 the builder alone on the placed database of ``route_03`` gave the counts in the table below, at SS with the
 fitted wire model, where 75 ps stands for 60 ps at TT.
 
