@@ -9,7 +9,7 @@ Run route_04
 1. Changes
 ==========
 
-``route_04`` rebuilt the base from synthesis (commit ``@COMMIT@``, a worktree of its own, build folder outside
+``route_04`` rebuilt the base from synthesis (commit ``501e16e``, a worktree of its own, build folder outside
 the checkout). Its changes against ``route_03`` were these:
 
 - Synthesis keeps every RTL register under its own name (``flow/synth_keep.tcl``), so that the RTL proof
