@@ -8,7 +8,8 @@
 #   make -C flow views VARIANT=eco     views of the ECO revision
 #   make -C flow views-check           the checks again on built views
 # VIEWS_RESULTS names another results folder, VIEWS_PARASITICS another
-# folder of sign-off's SS, TT and FF extractions.
+# folder of sign-off's SS, TT and FF extractions, and VIEWS_TIMING the
+# folder of sign-off's timing by mode and corner.
 
 FLOW_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT     ?= $(abspath $(FLOW_DIR)/..)
@@ -18,6 +19,7 @@ VARIANT          ?= base
 VIEWS_RESULTS    ?= $(BUILD)/results/asap7/hibiscus_oam/$(VARIANT)
 VIEWS_DIR        ?= $(ROOT)/build/views/$(VARIANT)
 VIEWS_PARASITICS ?= $(ROOT)/build/signoff/$(if $(filter base,$(VARIANT)),full,$(VARIANT))/parasitics
+VIEWS_TIMING     ?= $(abspath $(VIEWS_PARASITICS)/../timing)
 VIEWS_THREADS    ?= 3
 VIEWS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 
@@ -127,44 +129,52 @@ $(VIEWS_DIR)/MANIFEST: $(VIEWS_FILES)
 # Checks, each against the database that wrote the views
 # ----------------------------------------------------------------------------
 
+# Each check's command takes the view under test as its first argument, so
+# that a bad copy is checked by the same command
+views_check_gds     = $(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/check_views_gds.py $(1) $(VIEWS_DIR)/$(VIEWS_NAME).lef \
+                      $(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+views_check_netlist = NETLIST=$(1) $(VIEWS_OPENROAD) -db $(VIEWS_DB) $(VIEWS_SCRIPTS)/check_views_netlist.tcl
+views_check_lef     = LEF=$(1) $(VIEWS_OPENROAD) -db $(VIEWS_DB) $(VIEWS_SCRIPTS)/check_views_lef.tcl
+views_check_pins    = TABLE=$(1) LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef \
+                      $(VIEWS_OPENROAD) -db $(VIEWS_DB) $(VIEWS_SCRIPTS)/check_views_pins.tcl
+views_check_sdc     = DB=$(VIEWS_DB) SDC=$(1) REFERENCE=$(ROOT)/constraints/$(VIEWS_NAME).$(2).sdc OUT=$(3) \
+                      $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/check_views_sdc.tcl
+views_check_liberty = DB=$(VIEWS_DB) CORNER=$(2) SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$(2).spef \
+                      SDC=$(VIEWS_DIR)/$(VIEWS_NAME).func.sdc LIB=$(1) LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef \
+                      SIGNOFF=$(VIEWS_TIMING)/func/$(2)/sta.tsv OUT=$(3) \
+                      $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/check_views_liberty.tcl
+
 VIEWS_PASSES = $(addprefix $(VIEWS_CHECKS)/,gds.pass netlist.pass lef.pass pins.pass func_sdc.pass shift_sdc.pass \
                                             $(foreach corner,$(VIEWS_CORNERS),liberty_$(corner).pass))
 
 $(VIEWS_CHECKS)/gds.pass: $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv \
                           $(VIEWS_SCRIPTS)/check_views_gds.py
 	cmp $(VIEWS_IN)/6_final.gds $(VIEWS_DIR)/$(VIEWS_NAME).gds
-	$(call views_run,$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/check_views_gds.py $(VIEWS_DIR)/$(VIEWS_NAME).gds \
-	  $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt,$(VIEWS_CHECKS)/gds)
+	$(call views_run,$(call views_check_gds,$(VIEWS_DIR)/$(VIEWS_NAME).gds),$(VIEWS_CHECKS)/gds)
 	touch $@
 
 $(VIEWS_CHECKS)/netlist.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_SCRIPTS)/check_views_netlist.tcl
-	$(call views_run,NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_OPENROAD) -db $(VIEWS_DB) \
-	  $(VIEWS_SCRIPTS)/check_views_netlist.tcl,$(VIEWS_CHECKS)/netlist)
+	$(call views_run,$(call views_check_netlist,$(VIEWS_DIR)/$(VIEWS_NAME).v),$(VIEWS_CHECKS)/netlist)
 	touch $@
 
 $(VIEWS_CHECKS)/lef.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_SCRIPTS)/check_views_lef.tcl
-	$(call views_run,LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_OPENROAD) -db $(VIEWS_DB) \
-	  $(VIEWS_SCRIPTS)/check_views_lef.tcl,$(VIEWS_CHECKS)/lef)
+	$(call views_run,$(call views_check_lef,$(VIEWS_DIR)/$(VIEWS_NAME).lef),$(VIEWS_CHECKS)/lef)
 	touch $@
 
 $(VIEWS_CHECKS)/pins.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv $(VIEWS_DIR)/$(VIEWS_NAME).lef \
                            $(VIEWS_SCRIPTS)/check_views_pins.tcl
-	$(call views_run,TABLE=$(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef \
-	  $(VIEWS_OPENROAD) -db $(VIEWS_DB) $(VIEWS_SCRIPTS)/check_views_pins.tcl,$(VIEWS_CHECKS)/pins)
+	$(call views_run,$(call views_check_pins,$(VIEWS_DIR)/$(VIEWS_NAME).pins.tsv),$(VIEWS_CHECKS)/pins)
 	touch $@
 
-$(VIEWS_CHECKS)/%_sdc.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).%.sdc $(VIEWS_SCRIPTS)/check_views_sdc.tcl
-	$(call views_run,DB=$(VIEWS_DB) SDC=$(VIEWS_DIR)/$(VIEWS_NAME).$*.sdc \
-	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/check_views_sdc.tcl,$(VIEWS_CHECKS)/$*_sdc)
+$(VIEWS_CHECKS)/%_sdc.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).%.sdc $(ROOT)/constraints/$(VIEWS_NAME).%.sdc \
+                            $(VIEWS_SCRIPTS)/check_views_sdc.tcl
+	$(call views_run,$(call views_check_sdc,$(VIEWS_DIR)/$(VIEWS_NAME).$*.sdc,$*,$(VIEWS_CHECKS)/$*_sdc),$(VIEWS_CHECKS)/$*_sdc)
 	touch $@
 
 $(VIEWS_CHECKS)/liberty_%.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef \
                                 $(VIEWS_DIR)/$(VIEWS_NAME).func.sdc $(VIEWS_DIR)/$(VIEWS_NAME).lef \
                                 $(VIEWS_SCRIPTS)/check_views_liberty.tcl $(VIEWS_SCRIPTS)/check_views_model.tcl
-	$(call views_run,DB=$(VIEWS_DB) CORNER=$* SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.spef \
-	  SDC=$(VIEWS_DIR)/$(VIEWS_NAME).func.sdc LIB=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.lib LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef \
-	  OUT=$(VIEWS_CHECKS)/liberty_$*.tsv $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/check_views_liberty.tcl,$(VIEWS_CHECKS)/liberty_$*)
+	$(call views_run,$(call views_check_liberty,$(VIEWS_DIR)/$(VIEWS_NAME)_$*.lib,$*,$(VIEWS_CHECKS)/liberty_$*.tsv),$(VIEWS_CHECKS)/liberty_$*)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -180,7 +190,8 @@ views-files: $(VIEWS_DIR)/MANIFEST
 # Every check runs, and the target fails if one has failed
 views-check: $(VIEWS_FILES)
 	if $(MAKE) --no-print-directory -k -f $(FLOW_DIR)/views.mk VARIANT=$(VARIANT) VIEWS_RESULTS=$(VIEWS_RESULTS) \
-	     VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEWS_PARASITICS) ROOT=$(ROOT) BUILD=$(BUILD) $(VIEWS_PASSES); \
+	     VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_TIMING=$(VIEWS_TIMING) \
+	     ROOT=$(ROOT) BUILD=$(BUILD) $(VIEWS_PASSES); \
 	then echo "VIEWS CHECKS PASS: $(VIEWS_DIR)"; \
 	else echo "VIEWS CHECKS FAIL: $(VIEWS_DIR)"; exit 1; fi
 

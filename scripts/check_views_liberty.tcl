@@ -1,17 +1,19 @@
 # ----------------------------------------------------------------------------
-# check_views_liberty.tcl    timing model against flat timing of the layout
+# check_views_liberty.tcl    timing model against the layout and sign-off
 # ----------------------------------------------------------------------------
 
 # openroad -no_init -exit scripts/check_views_liberty.tcl (from the project
 # root) with DB (the routed database), CORNER (SS, TT or FF), SPEF (the SPEF
 # view of that corner), SDC (the functional SDC view, drivers and loads in),
-# LIB (the model of that corner), LEF (the abstract) and OUT (the table of
+# LIB (the model of that corner), LEF (the abstract), SIGNOFF (sign-off's
+# timing facts, sta.tsv, of func at that corner) and OUT (the table of
 # compared figures).
 #
 # The model must read in the timer and name exactly the ports of the
 # database with their directions, and every SPEF net with a wire must
 # annotate the database. The design is then timed flat with the SPEF and the
-# SDC, with the derates set to 1, since the model carries none. For each port
+# SDC, once as sign-off reads it and once with the derates set to 1, since
+# the model carries none (write_timing_model sets them aside). For each port
 # family (a bus, or a single port) the model's worst setup, worst hold and
 # worst clock to output arc is timed flat and through the model alone
 # (check_views_model.tcl), for a rising and a falling port, with the SDC's
@@ -35,14 +37,20 @@
 # since the model holds only the maximum. Ports whose worst path ends on a
 # path delay (the resets' bound to their synchronizers) have no check to
 # compare and are listed as such.
+#
+# The worst derated flat slack at each sample's endpoint must equal sign-off's
+# slack there within SIGNOFF_TOLERANCE_PS (1 ps unless set). Both time the
+# same database, parasitics, libraries and SDC, so only rounding may part
+# them. The model's figure plus the derates' share is listed beside the
+# figure that sign-off's slack gives, where the sample's path is the worst.
 
-foreach name {DB CORNER SPEF SDC LIB LEF OUT} {
+foreach name {DB CORNER SPEF SDC LIB LEF SIGNOFF OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "VIEWS LIBERTY FAIL: $name is not set"
         exit 1
     }
 }
-foreach name {DB SPEF SDC LIB LEF} {
+foreach name {DB SPEF SDC LIB LEF SIGNOFF} {
     if {![file exists $::env($name)]} {
         puts "VIEWS LIBERTY FAIL: $::env($name) is missing"
         exit 1
@@ -56,6 +64,10 @@ if {$corner ni {SS TT FF}} {
 set tolerance 5.0
 if {[info exists ::env(TOLERANCE_PS)] && $::env(TOLERANCE_PS) ne ""} {
     set tolerance $::env(TOLERANCE_PS)
+}
+set signoff_tolerance 1.0
+if {[info exists ::env(SIGNOFF_TOLERANCE_PS)] && $::env(SIGNOFF_TOLERANCE_PS) ne ""} {
+    set signoff_tolerance $::env(SIGNOFF_TOLERANCE_PS)
 }
 
 set faults {}
@@ -199,7 +211,11 @@ set sdc_log [utl::teeStringEnd]
 if {[regexp {\[(WARNING|ERROR) [^\]]+\][^\n]*} $sdc_log line]} {
     fault "SDC: $line"
 }
-unset_timing_derate
+
+# Sign-off's analysis settings, so that the derated pass below times as it does
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # ----------------------------------------------------------------------------
 # Pins of the model against the ports
@@ -308,50 +324,88 @@ proc model_value {pin related type table load} {
     return ""
 }
 
+# One sample timed flat: {status figure slack endpoint clock load minimum},
+# status ok, none or path_delay
+proc time_flat {port check edge} {
+    switch $check {
+        setup           { set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay max] }
+        hold            { set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay min] }
+        clock_to_output { set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay max] }
+    }
+    set end [lindex $ends 0]
+    if {$end eq "" || [$end is_unconstrained]} {
+        return {none}
+    }
+    if {[$end is_path_delay]} {
+        return {path_delay}
+    }
+    set start [ps [[[$end path] start_path] arrival]]
+    set slack [ps [$end slack]]
+    set endpoint [sta::get_full_name [$end pin]]
+    set load 0
+    set minimum ""
+    switch $check {
+        setup {
+            set clock [$end target_clk]
+            set figure [expr {[ps [$end data_arrival_time]] - $start - [ps [$end target_clk_delay]] + [ps [$end margin]]}]
+        }
+        hold {
+            set clock [$end target_clk]
+            set figure [expr {[ps [$end target_clk_delay]] - ([ps [$end data_arrival_time]] - $start) + [ps [$end margin]]}]
+        }
+        clock_to_output {
+            set clock [get_property $end startpoint_clock]
+            set figure [ps [$end data_arrival_time]]
+            set load [expr {1e15 * ([sta::port_ext_pin_cap [get_ports $port] max] + [sta::port_ext_wire_cap [get_ports $port] max])}]
+
+            # A new search frees the path ends of the last, so $end is not used after it
+            set early [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay min] 0]
+            set minimum [expr {$early eq "" ? "" : [ps [$early data_arrival_time]]}]
+        }
+    }
+
+    # Worst path at the endpoint from any start, as sign-off lists it
+    set side [expr {$check eq "hold" ? "min" : "max"}]
+    set target [expr {$check eq "clock_to_output" ? [get_ports $port] : [sta::get_port_pin_error pin $endpoint]}]
+    set worst [lindex [find_timing_paths -to $target -path_delay $side] 0]
+    set worst_slack [ps [$worst slack]]
+    set worst_start [sta::get_full_name [get_property $worst startpoint]]
+    set own [expr {abs($worst_slack - $slack) < 0.001 && ($check eq "clock_to_output" || $worst_start eq $port)}]
+    return [list ok $figure $slack $endpoint $clock $load $minimum $worst_slack $own]
+}
+
 sta::worst_slack_cmd max
+
+# With the SDC's derates, as sign-off times the layout
+set derated {}
+foreach pick $picks {
+    lassign $pick port related check
+    foreach edge {rise fall} {
+        dict set derated [list $port $check $edge] [time_flat $port $check $edge]
+    }
+}
+
+# Without them, as the model is written
+unset_timing_derate
 set samples {}
 set figures {}
 set uncompared {}
 foreach pick $picks {
     lassign $pick port related check
     foreach edge {rise fall} {
-        switch $check {
-            setup           { set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay max] }
-            hold            { set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay min] }
-            clock_to_output { set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay max] }
-        }
-        set end [lindex $ends 0]
-        if {$end eq "" || [$end is_unconstrained]} {
+        lassign [time_flat $port $check $edge] status flat slack endpoint clock load minimum
+        if {$status eq "none"} {
             fault "$port $check $edge: no flat path"
             continue
         }
-        if {[$end is_path_delay]} {
+        if {$status eq "path_delay"} {
             lappend uncompared [list $port $check $edge $related]
             continue
         }
-        set start [ps [[[$end path] start_path] arrival]]
-        set load 0
         switch $check {
-            setup {
-                set clock [$end target_clk]
-                set flat [expr {[ps [$end data_arrival_time]] - $start - [ps [$end target_clk_delay]] + [ps [$end margin]]}]
-                set arc [model_value $port $related setup_rising ${edge}_constraint 0]
-                set minimum ""
-            }
-            hold {
-                set clock [$end target_clk]
-                set flat [expr {[ps [$end target_clk_delay]] - ([ps [$end data_arrival_time]] - $start) + [ps [$end margin]]}]
-                set arc [model_value $port $related hold_rising ${edge}_constraint 0]
-                set minimum ""
-            }
-            clock_to_output {
-                set clock [get_property $end startpoint_clock]
-                set flat [ps [$end data_arrival_time]]
-                set load [expr {1e15 * ([sta::port_ext_pin_cap [get_ports $port] max] + [sta::port_ext_wire_cap [get_ports $port] max])}]
-                set arc [model_value $port $related rising_edge cell_$edge $load]
-                set early [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay min] 0]
-                set minimum [expr {$early eq "" ? "" : [ps [$early data_arrival_time]]}]
-            }
+            setup           { set arc [model_value $port $related setup_rising ${edge}_constraint 0] }
+            hold            { set arc [model_value $port $related hold_rising ${edge}_constraint 0] }
+            clock_to_output { set arc [model_value $port $related rising_edge cell_$edge $load] }
         }
         set clock_port [sta::get_full_name [lindex [$clock sources] 0]]
         if {$clock_port ne $related} {
@@ -360,6 +414,10 @@ foreach pick $picks {
         }
         if {$arc eq ""} {
             fault "$port $check $edge: the model has no arc to $related"
+            continue
+        }
+        if {[lindex [dict get $derated [list $port $check $edge]] 0] ne "ok"} {
+            fault "$port $check $edge: no flat path with the SDC's derates"
             continue
         }
         lappend samples [list $port $check $edge [sta::get_name $clock] [format %.3f $load]]
@@ -408,11 +466,48 @@ if {[llength $driver] && [llength $samples]} {
 }
 
 # ----------------------------------------------------------------------------
+# Sign-off's slack at the endpoints of the samples
+# ----------------------------------------------------------------------------
+
+# Sign-off's facts hold one line for each endpoint and side:
+# slack, side, role, port flag, slack in ns, endpoint, startpoint
+set wanted {}
+dict for {key entry} $derated {
+    lassign $entry status figure slack endpoint
+    if {$status ne "ok"} continue
+    set side [expr {[lindex $key 1] eq "hold" ? "min" : "max"}]
+    dict set wanted [list $side $endpoint] 1
+}
+set signoff {}
+set channel [open $::env(SIGNOFF)]
+while {[gets $channel line] >= 0} {
+    if {![string match "slack\t*" $line]} continue
+    lassign [split $line \t] - side role is_port value endpoint startpoint
+    if {![dict exists $wanted [list $side $endpoint]]} continue
+    set value [expr {1e3 * $value}]
+    if {![dict exists $signoff [list $side $endpoint]] || $value < [lindex [dict get $signoff [list $side $endpoint]] 0]} {
+        dict set signoff [list $side $endpoint] [list $value $startpoint]
+    }
+}
+close $channel
+if {![dict size $signoff]} {
+    fault "sign-off: $::env(SIGNOFF) gives no slack at the samples' endpoints"
+}
+
+# ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
 
-set rows [list [join {corner port check edge clock load_ff flat_ps model_ps difference_ps allowed_ps arc_ps flat_min_ps result} \t]]
+# Model against flat timing without derates, each within the drivers' delay
+# and the tolerance. Worst flat slack with the SDC's derates at the sample's
+# endpoint against sign-off's there, within the sign-off tolerance. Where the
+# sample's own path is that worst path, the model's figure plus the derates'
+# share is set beside the figure that sign-off's slack gives (derated figure
+# plus the derated flat slack less sign-off's).
+set rows [list [join {corner port check edge clock load_ff flat_ps model_ps difference_ps allowed_ps arc_ps flat_min_ps \
+                      derate_ps signoff_ps model_derated_ps signoff_difference_ps flat_slack_ps signoff_slack_ps endpoint result} \t]]
 set compared 0
+set matched 0
 foreach sample $samples {
     lassign $sample port check edge clock load
     lassign [dict get $figures [list $port $check $edge]] flat arc minimum
@@ -433,14 +528,47 @@ foreach sample $samples {
         fault [format "%s %s %s: flat %.1f ps, through the model %.1f ps, %+.1f ps beyond %.1f ps" \
             $port $check $edge $flat $model $difference $allowed]
     }
+
+    # Against sign-off
+    lassign [dict get $derated [list $port $check $edge]] - figure_derated slack_derated endpoint - - - worst_slack own
+    set side [expr {$check eq "hold" ? "min" : "max"}]
+    set derate [expr {$figure_derated - $flat}]
+    set signoff_figure "-"
+    set model_derated [expr {$model + $derate}]
+    set signoff_difference "-"
+    set signoff_slack "-"
+    if {![dict exists $signoff [list $side $endpoint]]} {
+        fault "$port $check $edge: sign-off has no $side slack at $endpoint"
+        set result FAIL
+    } else {
+        set signoff_slack [lindex [dict get $signoff [list $side $endpoint]] 0]
+        if {abs($worst_slack - $signoff_slack) > $signoff_tolerance} {
+            fault [format "%s %s %s: worst flat slack with the SDC's derates %.2f ps at %s, sign-off %.2f ps, beyond %.1f ps" \
+                $port $check $edge $worst_slack $endpoint $signoff_slack $signoff_tolerance]
+            set result FAIL
+        }
+        if {$own} {
+            set signoff_figure [expr {$figure_derated + $slack_derated - $signoff_slack}]
+            set signoff_difference [expr {$model_derated - $signoff_figure}]
+            if {abs($signoff_difference) > $allowed + $signoff_tolerance} {
+                fault [format "%s %s %s: model with derates %.1f ps, sign-off %.1f ps, %+.1f ps beyond %.1f ps" \
+                    $port $check $edge $model_derated $signoff_figure $signoff_difference [expr {$allowed + $signoff_tolerance}]]
+                set result FAIL
+            }
+            incr matched
+        }
+    }
     lappend rows [join [list $corner $port $check $edge $clock $load [format %.2f $flat] [format %.2f $model] \
         [format %+.2f $difference] [format %.2f $allowed] [format %.2f $arc] \
-        [expr {$minimum eq "" ? "-" : [format %.2f $minimum]}] $result] \t]
+        [expr {$minimum eq "" ? "-" : [format %.2f $minimum]}] [format %+.2f $derate] \
+        [expr {$signoff_figure eq "-" ? "-" : [format %.2f $signoff_figure]}] [format %.2f $model_derated] \
+        [expr {$signoff_difference eq "-" ? "-" : [format %+.2f $signoff_difference]}] \
+        [format %.2f $slack_derated] [expr {$signoff_slack eq "-" ? "-" : [format %.2f $signoff_slack]}] $endpoint $result] \t]
     incr compared
 }
 foreach entry $uncompared {
     lassign $entry port check edge related
-    lappend rows [join [list $corner $port $check $edge $related - - - - - - - "path delay, not compared"] \t]
+    lappend rows [join [list $corner $port $check $edge $related {*}[lrepeat 14 -] "path delay, not compared"] \t]
 }
 
 file mkdir [file dirname $::env(OUT)]
@@ -455,9 +583,14 @@ close $channel
 if {!$compared} {
     fault "no sample was compared"
 }
+if {!$matched} {
+    fault "no sample is the worst path at its endpoint"
+}
 if {[llength $faults]} {
     puts "VIEWS LIBERTY FAIL: $corner, [llength $faults] fault(s), first: [lindex $faults 0]"
     exit 1
 }
 puts "VIEWS LIBERTY PASS: $corner, [dict size $ports] ports and pins, $compared figures within the drivers' delay\
-      and $tolerance ps ([llength $uncompared] path delay samples not compared), table in $::env(OUT)"
+      and $tolerance ps, $matched of them the worst path at their endpoint, every endpoint within\
+      $signoff_tolerance ps of sign-off's slack\
+      ([llength $uncompared] path delay samples not compared), table in $::env(OUT)"
