@@ -7,6 +7,7 @@
 #   make -C flow views                 views of the base revision, then checks
 #   make -C flow views VARIANT=eco     views of the ECO revision
 #   make -C flow views-check           the checks again on built views
+#   make -C flow views-negative        each check on a bad copy of its view
 # VIEWS_RESULTS names another results folder, VIEWS_PARASITICS another
 # folder of sign-off's SS, TT and FF extractions, and VIEWS_TIMING the
 # folder of sign-off's timing by mode and corner.
@@ -178,10 +179,63 @@ $(VIEWS_CHECKS)/liberty_%.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib $(V
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Negative tests: each check on a bad copy of its view
+# ----------------------------------------------------------------------------
+
+# write_views_faults.py derives the bad copies from the built views, one
+# fault each on VIEWS_FAULT_PORT (a scalar input with a pin, a label and a
+# setup arc). A test passes only if its check fails and names the fault.
+VIEWS_FAULT_PORT   ?= timebase_tick
+VIEWS_FAULT_CORNER ?= FF
+VIEWS_FAULTS        = $(VIEWS_DIR)/negative
+
+define views_refuse
+	mkdir -p $(dir $(2))
+	cd $(ROOT) && $(1) > $(2).log 2>&1; status=$$?; tail -n 1 $(2).log; \
+	if [ $$status -eq 0 ]; then echo "NEGATIVE FAIL: $(notdir $(2)) passed its bad input"; exit 1; fi; \
+	if ! grep -qF -- '$(3)' $(2).log; then echo "NEGATIVE FAIL: $(notdir $(2)) failed, but not on '$(3)'"; exit 1; fi; \
+	echo "NEGATIVE PASS: $(notdir $(2)) failed on its bad input"
+endef
+
+VIEWS_REFUSALS = $(addprefix $(VIEWS_FAULTS)/,gds.refused netlist.refused lef.refused pins.refused shift_sdc.refused \
+                                             liberty_$(VIEWS_FAULT_CORNER).refused)
+
+$(VIEWS_FAULTS)/MANIFEST: $(VIEWS_FILES) $(VIEWS_SCRIPTS)/write_views_faults.py
+	mkdir -p $(@D)
+	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/write_views_faults.py $(VIEWS_DIR) $(@D) $(VIEWS_FAULT_PORT) $(VIEWS_FAULT_CORNER) > $@.log
+	cat $@.log
+	mv $@.log $@
+
+$(VIEWS_FAULTS)/gds.refused: $(VIEWS_FAULTS)/MANIFEST $(VIEWS_SCRIPTS)/check_views_gds.py
+	$(call views_refuse,$(call views_check_gds,$(VIEWS_FAULTS)/$(VIEWS_NAME).gds),$(VIEWS_FAULTS)/gds,fault: port $(VIEWS_FAULT_PORT) has labels)
+	touch $@
+
+$(VIEWS_FAULTS)/netlist.refused: $(VIEWS_FAULTS)/MANIFEST $(VIEWS_SCRIPTS)/check_views_netlist.tcl
+	$(call views_refuse,$(call views_check_netlist,$(VIEWS_FAULTS)/$(VIEWS_NAME).v),$(VIEWS_FAULTS)/netlist,fault: port $(VIEWS_FAULT_PORT) is not declared)
+	touch $@
+
+$(VIEWS_FAULTS)/lef.refused: $(VIEWS_FAULTS)/MANIFEST $(VIEWS_SCRIPTS)/check_views_lef.tcl
+	$(call views_refuse,$(call views_check_lef,$(VIEWS_FAULTS)/$(VIEWS_NAME).lef),$(VIEWS_FAULTS)/lef,fault: pin $(VIEWS_FAULT_PORT) has shapes)
+	touch $@
+
+$(VIEWS_FAULTS)/pins.refused: $(VIEWS_FAULTS)/MANIFEST $(VIEWS_SCRIPTS)/check_views_pins.tcl
+	$(call views_refuse,$(call views_check_pins,$(VIEWS_FAULTS)/$(VIEWS_NAME).pins.tsv),$(VIEWS_FAULTS)/pins,fault: port $(VIEWS_FAULT_PORT): row)
+	touch $@
+
+$(VIEWS_FAULTS)/shift_sdc.refused: $(VIEWS_FAULTS)/MANIFEST $(VIEWS_SCRIPTS)/check_views_sdc.tcl
+	$(call views_refuse,$(call views_check_sdc,$(VIEWS_FAULTS)/$(VIEWS_NAME).shift.sdc,shift,$(VIEWS_FAULTS)/shift_sdc),$(VIEWS_FAULTS)/shift_sdc,fault: set_case_analysis: 2 line(s) held from)
+	touch $@
+
+$(VIEWS_FAULTS)/liberty_$(VIEWS_FAULT_CORNER).refused: $(VIEWS_FAULTS)/MANIFEST $(VIEWS_SCRIPTS)/check_views_liberty.tcl \
+                                                      $(VIEWS_SCRIPTS)/check_views_model.tcl
+	$(call views_refuse,$(call views_check_liberty,$(VIEWS_FAULTS)/$(VIEWS_NAME)_$(VIEWS_FAULT_CORNER).lib,$(VIEWS_FAULT_CORNER),$(VIEWS_FAULTS)/liberty_$(VIEWS_FAULT_CORNER).tsv),$(VIEWS_FAULTS)/liberty_$(VIEWS_FAULT_CORNER),fault: $(VIEWS_FAULT_PORT) setup)
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-files views-check views-clean
+.PHONY: views views-files views-check views-negative views-clean
 
 views: views-files views-check
 
@@ -194,6 +248,14 @@ views-check: $(VIEWS_FILES)
 	     ROOT=$(ROOT) BUILD=$(BUILD) $(VIEWS_PASSES); \
 	then echo "VIEWS CHECKS PASS: $(VIEWS_DIR)"; \
 	else echo "VIEWS CHECKS FAIL: $(VIEWS_DIR)"; exit 1; fi
+
+# Every test runs, and the target fails if one check passed its bad input
+views-negative: $(VIEWS_FILES)
+	if $(MAKE) --no-print-directory -k -f $(FLOW_DIR)/views.mk VARIANT=$(VARIANT) VIEWS_RESULTS=$(VIEWS_RESULTS) \
+	     VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_TIMING=$(VIEWS_TIMING) \
+	     ROOT=$(ROOT) BUILD=$(BUILD) $(VIEWS_REFUSALS); \
+	then echo "VIEWS NEGATIVE PASS: every check failed on its bad input in $(VIEWS_FAULTS)"; \
+	else echo "VIEWS NEGATIVE FAIL: $(VIEWS_FAULTS)"; exit 1; fi
 
 views-clean:
 	rm -rf $(VIEWS_DIR)

@@ -120,14 +120,16 @@ if {$status || ![file exists $::env(OUT).reference.sdc]} {
     foreach line $reference_lines { dict set reference_set $line 1 }
     set missing [lmap line $reference_lines { if {[dict exists $view_set $line]} continue; set line }]
     set extra [lmap line $view_lines { if {[dict exists $reference_set $line]} continue; set line }]
-    foreach line [lrange $missing 0 4] {
-        fault "held from $::env(REFERENCE) but not from the view: [string range $line 0 200]"
-    }
-    foreach line [lrange $extra 0 4] {
-        fault "held from the view but not from $::env(REFERENCE): [string range $line 0 200]"
-    }
-    if {[llength $missing] + [llength $extra] > 10} {
-        fault "[llength $missing] line(s) missing and [llength $extra] added in all"
+    # One fault for each command, since a changed mean arrival moves every port delay
+    foreach {lines where} [list $missing "from $::env(REFERENCE) but not from the view" \
+                                $extra "from the view but not from $::env(REFERENCE)"] {
+        set commands {}
+        foreach line $lines {
+            dict lappend commands [lindex [regexp -inline {^\s*(\S+)} $line] 1] $line
+        }
+        dict for {command held} $commands {
+            fault "$command: [llength $held] line(s) held $where, first: [string range [lindex $held 0] 0 200]"
+        }
     }
     if {![llength $reference_lines]} {
         fault "reference: $::env(OUT).reference.sdc holds no constraint"
