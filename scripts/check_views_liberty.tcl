@@ -505,7 +505,7 @@ if {![dict size $signoff]} {
 # share is set beside the figure that sign-off's slack gives (derated figure
 # plus the derated flat slack less sign-off's).
 set rows [list [join {corner port check edge clock load_ff flat_ps model_ps difference_ps allowed_ps arc_ps flat_min_ps \
-                      derate_ps signoff_ps model_derated_ps signoff_difference_ps flat_slack_ps signoff_slack_ps endpoint result} \t]]
+                      derate_ps signoff_ps model_derated_ps signoff_difference_ps flat_slack_ps worst_slack_ps signoff_slack_ps endpoint result} \t]]
 set compared 0
 set matched 0
 foreach sample $samples {
@@ -563,12 +563,13 @@ foreach sample $samples {
         [expr {$minimum eq "" ? "-" : [format %.2f $minimum]}] [format %+.2f $derate] \
         [expr {$signoff_figure eq "-" ? "-" : [format %.2f $signoff_figure]}] [format %.2f $model_derated] \
         [expr {$signoff_difference eq "-" ? "-" : [format %+.2f $signoff_difference]}] \
-        [format %.2f $slack_derated] [expr {$signoff_slack eq "-" ? "-" : [format %.2f $signoff_slack]}] $endpoint $result] \t]
+        [format %.2f $slack_derated] [format %.2f $worst_slack] [expr {$signoff_slack eq "-" ? "-" : [format %.2f $signoff_slack]}] \
+        $endpoint $result] \t]
     incr compared
 }
 foreach entry $uncompared {
     lassign $entry port check edge related
-    lappend rows [join [list $corner $port $check $edge $related {*}[lrepeat 14 -] "path delay, not compared"] \t]
+    lappend rows [join [list $corner $port $check $edge $related {*}[lrepeat 15 -] "path delay, not compared"] \t]
 }
 
 file mkdir [file dirname $::env(OUT)]
