@@ -15,13 +15,14 @@ failed service or port, and sends AIS, LCK and CCM transmit descriptors to the f
 manager's 576-bit enqueue bus passes through it with two flop stages. The chip has one instance.
 
 The block is delivered as one flat hard macro in ASAP7, with twelve single-port SRAM macros inside, in two
-revisions, the base revision and the ECO revision of the B stepping (section 10). Both have the same ports, pins
-and timing budgets. The function at the ports is specified in the interface specification
-(``doc/interface.rst``), and the design in the block specification (``doc/spec.rst``). These notes give what
-the chip needs to place, connect, clock, feed and time the block.
+revisions, the base revision and the ECO revision (section 10). Both have the same ports, pins and timing
+budgets. The function at the ports is specified in the interface specification (``doc/interface.rst``), and
+the design in the block specification (``doc/spec.rst``). These notes give what the chip needs to place,
+connect, clock, feed and time the block.
 
-The design is not signed off. The figures below come from the routed database of run ``route_02`` and its
-sign-off run ``signoff_02`` unless another run is named, and section 11 lists what stays open.
+The design is not signed off. Unless another run is named, the figures below come from the routed database of
+run ``route_04``, built from commit ``501e16e``, from its sign-off run ``signoff_04``, and from the views built
+and checked on that database in run ``views_04`` (``runs/views_04.rst``). Section 11 lists what stays open.
 
 2. Chip-level connections
 =========================
@@ -55,8 +56,9 @@ block is in reset.
 
 ``port_status`` and ``timebase_tick`` are timed as ``core_clk`` inputs, and the block has no synchronizer on
 them. A source in another clock domain is synchronized on the chip before the block. ``timebase_tick`` is a
-one-cycle pulse every 416.7 us, at least 2,048 ``core_clk`` cycles after the previous one. The register port is
-the only interface on ``mgmt_clk``, and its crossing into the core domain is inside the block.
+one-cycle pulse every 416.7 us, at least 2,048 ``core_clk`` cycles after the previous one. The register port and
+scan chain 7 are the only ports on ``mgmt_clk``, and the register port's crossing into the core domain is inside
+the block.
 
 3. Outline and layers
 =====================
@@ -66,14 +68,14 @@ The outline is given in the table below. Coordinates in these notes are in um fr
 =================================  =================================================================
 Quantity                           Value
 =================================  =================================================================
-Die                                296.62 x 185.49 um, 55,020 um2, long side west to east
+Die                                296.622 x 185.49 um, 55,020 um2, long side west to east
 Core                               292.30 x 181.17 um, 2.16 um inside each die edge
 Row height                         0.27 um
 Macros                             8 x ``fakeram_256x128``, 4 x ``fakeram_256x64``, inside the core
 =================================  =================================================================
 
-The use of each metal layer is given in the table below. The block uses every layer from M1 to M9, so the chip
-routes no signal over it.
+The use of each metal layer is given in the table below. The block uses every layer from M1 to M9, and its LEF
+obstructs each of them over the whole die, so the chip routes no signal over it.
 
 =======  ======================================================================================
 Layer    Use
@@ -85,60 +87,76 @@ M7       Signals, and straps 0.544 um wide at 21.6 um that join M6 to the mesh
 M8, M9   Supply mesh only, 1.6 um straps at 10.8 um, VDD and VSS alternating
 =======  ======================================================================================
 
-In ``route_02`` signal wire lies on M2 to M7 (1,665,919 um, 38,610 um of it on M7), and M8 and M9 carry no
+In ``route_04`` signal wire lies on M2 to M7 (1,667,275 um, 48,797 um of it on M7), and M8 and M9 carry no
 signal. The supply pins are the M9 straps, 27 for each rail, running north to south over the core from y =
-2.15 um to y = 183.34 um. VDD straps start at x = 8.76 um and VSS straps at x = 3.36 um, each rail every
+2.151 um to y = 183.339 um. VDD straps start at x = 8.76 um and VSS straps at x = 3.36 um, each rail every
 10.8 um.
 
 4. Ports and pin order
 ======================
 
-4.1 Port groups
+4.1 Pins by side
+----------------
+
+The block has 1,551 signal ports, one pin each, and the two supply ports of section 3. The signal pins on each
+side of the die in ``route_04`` are counted in the table below, from the pin order view of section 4.3.
+
+=======  =====  =====  ==========================================
+Side     Pins   Layer  Span along the side
+=======  =====  =====  ==========================================
+North    195    M5     x = 153.564 to 294.108 um
+East     576    M6     y = 2.320 to 183.184 um
+South    204    M5     x = 2.652 to 192.972 um
+West     576    M6     y = 2.320 to 183.184 um
+=======  =====  =====  ==========================================
+
+4.2 Port groups
 ---------------
 
 The pins stand on the die edge in groups, as ``flow/pins.tcl`` places them. The groups are given in the table
-below, with the span that each took in ``route_02``. Within a group the ports follow the order listed, and the
+below, with the span that each takes in ``route_04``. Within a group the ports follow the order listed, and the
 bits of a bus ascend from west to east on the north and south edges and from south to north on the west and
 east edges.
 
 ================================================  =====  ======  =====  ===========================
-Ports, in order                                   Pins   Edge    Layer  Span in ``route_02``
+Ports, in order                                   Pins   Edge    Layer  Span in ``route_04``
 ================================================  =====  ======  =====  ===========================
-``enq_in[575:0]``                                 576    west    M6     y = 2.32 to 183.18 um
-``enq_out[575:0]``                                576    east    M6     y = 2.32 to 183.18 um
-``ccm_data``, ``ccm_valid``, ``ccm_ready``,       195    north   M5     x = 153.56 to 294.11 um
+``enq_in[575:0]``                                 576    west    M6     y = 2.320 to 183.184 um
+``enq_out[575:0]``                                576    east    M6     y = 2.320 to 183.184 um
+``ccm_data``, ``ccm_valid``, ``ccm_ready``,       195    north   M5     x = 153.564 to 294.108 um
 ``port_status``, ``timebase_tick``
-``reg_req``, ``reg_we``, ``reg_addr``,            83     south   M5     x = 2.65 to 79.50 um
+``reg_req``, ``reg_we``, ``reg_addr``,            83     south   M5     x = 2.652 to 79.500 um
 ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-``mgmt_clk``, ``mgmt_rst_n``, ``core_clk``,       4      south   M5     x = 80.46 to 83.24 um
+``mgmt_clk``, ``mgmt_rst_n``, ``core_clk``,       4      south   M5     x = 80.460 to 83.244 um
 ``core_rst_n``
-``test_mode``, ``scan_en``, ``scan_in``,          18     south   M5     x = 84.20 to 100.14 um
+``test_mode``, ``scan_en``, ``scan_in``,          18     south   M5     x = 84.204 to 100.140 um
 ``scan_out``
-``desc_ready``, ``desc_valid``, ``desc_data``,    99     south   M5     x = 101.05 to 192.97 um
+``desc_ready``, ``desc_valid``, ``desc_data``,    99     south   M5     x = 101.052 to 192.972 um
 ``irq``
 ================================================  =====  ======  =====  ===========================
 
 The enqueue bus spans the whole core height on M6, so that it can cross the macros. The north pins lie east of
 the CCM memories, and the south pins west of the walker memories. Each pin is a rectangle of the layer's
-minimum width on a routing track, eight widths deep from the die edge (0.032 x 0.256 um on M6, 0.024 x 0.192 um
-on M5). The west and east edges have no other pins, and the north and south edges no pins beyond the spans
-above.
+minimum width, eight widths deep from the die edge (0.032 x 0.256 um on M6, 0.024 x 0.192 um on M5). The west
+and east edges have no other pins, and the north and south edges no pins beyond the spans above.
 
-4.2 Pin order view
+4.3 Pin order view
 ------------------
 
-The pin order of each revision is a generated view, built by ``make views`` into ``build/views/<variant>/``
-from the database being handed over (section 9). It supersedes the spans above, which are those of
-``route_02``. Its columns are given in the table below.
+The pin order of each revision is a generated view, ``hibiscus_oam.pins.tsv``, built from the database being
+handed over (section 9). It holds one row for every signal port. The supply ports are straps over the whole
+die, not edge pins, and have no row. Its columns are given in the table below.
 
 ==========  ===================================================================================
 Column      Content
 ==========  ===================================================================================
 port        Port name, one bit a row
-side        Die edge of the pin (north, south, west or east)
+direction   input or output
+side        Die edge of the pin, N, E, S or W
 layer       Metal layer of the pin shape
-location    Centre of the pin shape in um from the die's south-west corner
-order       Position of the pin along its edge
+x_um, y_um  Centre of the pin shape in um from the die's south-west corner
+order       Position along the side, from 1 at the west end of the north and south edges and at
+            the south end of the west and east edges
 ==========  ===================================================================================
 
 5. Clocks
@@ -162,30 +180,27 @@ Clock          ``func``                        ``shift``   Registers
 -----------------------------------------
 
 Every port budget of section 7 counts from the mean clock arrival at the block's port registers, not from the
-clock pin. The mean arrivals measured by sign-off's ``clocks`` check (its ``port_skew`` items in ``func``) in
-run ``signoff_02``, on the routed database of ``route_02`` with sign-off's extraction, are given in the table
-below. The spread is the largest distance of one port register from the mean, against sign-off's limit of 5%
-of the period.
+clock pin. The mean arrivals that sign-off's ``clocks`` check measured in ``signoff_04`` on the routed database
+of ``route_04`` with its own extraction are given in the table below. The spread is the largest distance of one
+port register from the mean, against sign-off's limit of 5% of the period.
 
 =============  ======  ================  ==============  ===========  ==========
 Clock          Corner  Mean arrival      Port registers  Spread       Limit
 =============  ======  ================  ==============  ===========  ==========
-``core_clk``   SS      528.8 ps          1,856           56.4 ps      62.5 ps
-``core_clk``   TT      398.0 ps          1,856           51.0 ps      62.5 ps
-``core_clk``   FF      324.1 ps          1,856           48.1 ps      62.5 ps
-``mgmt_clk``   SS      143.0 ps          83              8.0 ps       250 ps
-``mgmt_clk``   TT      106.4 ps          83              6.4 ps       250 ps
-``mgmt_clk``   FF      86.0 ps           83              5.6 ps       250 ps
+``core_clk``   SS      558.5 ps          1,854           100.3 ps     62.5 ps
+``core_clk``   TT      418.6 ps          1,854           78.6 ps      62.5 ps
+``core_clk``   FF      339.0 ps          1,854           68.7 ps      62.5 ps
+``mgmt_clk``   SS      150.7 ps          83              18.3 ps      250 ps
+``mgmt_clk``   TT      111.3 ps          83              13.7 ps      250 ps
+``mgmt_clk``   FF      89.3 ps           83              10.9 ps      250 ps
 =============  ======  ================  ==============  ===========  ==========
 
-In ``shift`` the means are the same, and the 10,031 ``core_clk`` port registers (scan chains included) lie
-within 117.2 ps of the mean at SS against a limit of 500 ps. The chip balances the neighbours' registers
-to these mean arrivals, at each corner. Where the chip's tree delivers the clock to a neighbour earlier or later
-than to the block's port registers, the outside budget of section 7 moves by the difference.
-
-The ``clocks`` check as a whole failed in ``signoff_02`` on clock slew (section 11), and the tree is to be
-rebuilt, so these arrivals will change. The Liberty views (section 9) carry the arrivals of the database from
-which they are built.
+The ``core_clk`` spread misses its limit at every corner (section 11). The registers furthest from the mean are
+those of the register port (``u_regs``), clocked up to 100 ps after it at SS. In ``shift`` the means and the port
+registers are the same, and the spread is within that mode's limit of 500 ps. The chip balances the neighbours'
+registers to these mean arrivals, at each corner. Where the chip's tree delivers the clock to a neighbour
+earlier or later than to the block's port registers, the outside budget of section 7 moves by the difference.
+The Liberty views (section 9) carry the clock insertion of ``route_04`` inside their arcs.
 
 6. Resets and scan test
 =======================
@@ -210,8 +225,9 @@ Reset           Minimum length                              Reason
 While the core domain is in reset, ``ccm_ready``, ``desc_valid`` and ``irq`` are low from the third
 ``core_clk`` edge after ``core_rst_n`` falls. After a core reset the block clears its memories for 256 cycles,
 and ``ccm_ready`` stays low until the clear is done. While either domain is in reset the register port neither
-starts nor acknowledges a transfer. The interface specification, section 3, gives the full effect of each
-reset.
+starts nor acknowledges a transfer, although a ``reg_ack`` of a transfer that the core had already completed
+can still appear in the first three ``mgmt_clk`` cycles after either reset falls. The interface specification,
+section 3, gives the full effect of each reset.
 
 6.2 Scan test
 -------------
@@ -224,22 +240,20 @@ Both resets must be held high during shift. The tester raises ``core_rst_n`` and
 test mode each reset pin bypasses its synchronizer and drives its domain directly, and the shift SDC holds
 both at 1 by case analysis, so no reset path is timed in shift.
 
-The chains of ``route_02``, as the scan shift simulation of ``make signoff`` read them on the final netlist,
-are given in the table below. The chain order itself is written by the flow to ``scan_chains.tsv`` beside the
-netlist.
+The chains of ``route_04``, as the scan shift simulation of ``make signoff`` read them on the final netlist in
+``signoff_04``, are given in the table below. The chain order itself is written by the flow to
+``scan_chains.tsv`` beside the netlist.
 
 =======  ============  =====================  ==============
-Chain    Clock         Flops in ``route_02``  Polarity
+Chain    Clock         Flops in ``route_04``  Polarity
 =======  ============  =====================  ==============
-0 to 2   ``core_clk``  2,853 each             inverting
-3        ``core_clk``  2,852                  non-inverting
-4 to 6   ``core_clk``  2,853 each             inverting
+0 to 6   ``core_clk``  2,951 each             inverting
 7        ``mgmt_clk``  89                     inverting
 =======  ============  =====================  ==============
 
-The SRAMs are not in the chains. The ECO revision adds its 8 flops to the ``core_clk`` chain of the strip that
-holds the walker's select region, so that chain is 8 flops longer. The chain lengths of the ECO database are
-not yet measured.
+The SRAMs are not in the chains. The ECO revision adds its 8 flops to the ``core_clk`` chains, each after a chain
+flop on its own clock leaf, so those chains grow by 8 flops in all. The chain lengths of the ECO database are
+not recorded here.
 
 7. Timing budgets
 =================
@@ -248,28 +262,28 @@ The SDC of each mode sets the delays outside the block for each interface, count
 of section 5.2, with a minimum of 0 on every port. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
 output carries 10 fF. The functional budgets are given in the table below. The inside share follows the block
 specification, section 12, before derate, from a 1,250 ps cycle less 38 ps of uncertainty. The slack is the
-worst setup slack of each interface at SS, read by ``scripts/report_paths.tcl`` on the routed database of
-``route_02`` with the SS extraction of ``signoff_02``.
+worst setup slack of each interface at SS in ``func``, read by ``scripts/report_paths.tcl`` on the routed
+database of ``route_04`` with the SS extraction of ``signoff_04``.
 
-===========================  ============  ============  ============  ===========================  =========
+===========================  ============  ============  ============  ===========================  ===========
 Interface                    Clock         Input delay   Output delay  Inside                       Slack
-===========================  ============  ============  ============  ===========================  =========
-``enq_in`` to stage 1        ``core_clk``  688 ps                      524 ps less setup            +195.6 ps
-Stage 1 to stage 2           ``core_clk``                              1,212 ps across the die      +471.6 ps
-Stage 2 to ``enq_out``       ``core_clk``                688 ps        524 ps less clock to output  +154.7 ps
-North inputs                 ``core_clk``  563 ps                      649 ps less setup            +33.4 ps
-``ccm_ready``                ``core_clk``                563 ps        649 ps less clock to output  +442.0 ps
-``desc_ready``               ``core_clk``  500 ps                      712 ps less setup            +125.7 ps
-South outputs                ``core_clk``                500 ps        712 ps less clock to output  +390.8 ps
-Register port inputs         ``mgmt_clk``  2,500 ps                    2,462 ps of the 5 ns cycle   +1,953.2 ps
-Register port outputs        ``mgmt_clk``                2,500 ps      2,462 ps of the 5 ns cycle   +2,166.1 ps
+===========================  ============  ============  ============  ===========================  ===========
+``enq_in`` to stage 1        ``core_clk``  688 ps                      524 ps less setup            +74.6 ps
+Stage 1 to stage 2           ``core_clk``                              1,212 ps across the die      +494.4 ps
+Stage 2 to ``enq_out``       ``core_clk``                688 ps        524 ps less clock to output  +192.7 ps
+North inputs                 ``core_clk``  563 ps                      649 ps less setup            +72.5 ps
+``ccm_ready``                ``core_clk``                563 ps        649 ps less clock to output  +460.6 ps
+``desc_ready``               ``core_clk``  500 ps                      712 ps less setup            +117.5 ps
+South outputs                ``core_clk``                500 ps        712 ps less clock to output  +372.9 ps
+Register port inputs         ``mgmt_clk``  2,500 ps                    2,462 ps of the 5 ns cycle   +1,903.6 ps
+Register port outputs        ``mgmt_clk``                2,500 ps      2,462 ps of the 5 ns cycle   +2,168.2 ps
 Scan, chains 0 to 6          ``core_clk``  500 ps        500 ps
 Scan, chain 7                ``mgmt_clk``  500 ps        500 ps
-===========================  ============  ============  ============  ===========================  =========
+===========================  ============  ============  ============  ===========================  ===========
 
 North inputs are ``ccm_data``, ``ccm_valid``, ``port_status`` and ``timebase_tick``. South outputs are
 ``desc_data``, ``desc_valid`` and ``irq``. The scan rows cover ``scan_en``, ``test_mode``, ``scan_in`` and
-``scan_out``, timed in ``func`` too.
+``scan_out``, timed in ``func`` too, and ``report_paths.tcl`` reports no group of them.
 
 The reset inputs have an input delay of 0 in ``func``. Their wire to the first synchronizer stage is bounded to
 1,250 ps by ``set_max_delay -ignore_clock_latency``, with no hold check, since the first stage samples a reset
@@ -277,8 +291,11 @@ edge at any time. The chip therefore needs no timed relation between a reset and
 lengths of section 6.1.
 
 In ``shift`` both clocks run at 10 ns and every port has an input or output delay of 4,000 ps, with both resets
-held at 1. The shift SDC's hold of the resets was run on the database of ``route_02`` as run ``shift_reset``,
-which gave a shift setup slack of +669 ps at SS.
+held at 1. Sign-off's ``shift`` setup slack in ``signoff_04`` was +799.3 ps at SS.
+
+The hold budget outside is the minimum delay of 0 on every port, against the mean arrival. In ``signoff_04``
+the worst hold slack on an output was +35.5 ps at FF (``enq_out[453]``), and the hold arcs of the inputs are
+given in section 9.4.
 
 8. Power feed
 =============
@@ -316,19 +333,20 @@ outside the block and are budgeted at the chip level, and their drop adds to the
 the table below.
 
 =========================================  ====================  ==============================================
-Part of the supply path                    Budget                Measured
+Part of the supply path                    Budget                Measured in ``signoff_04``
 =========================================  ====================  ==============================================
 Package and chip grid down to the bumps    chip level            not measured by the block
-Block grid, feed points to supply pins     2% per rail           1.60% on VDD, 1.60% on VSS
+Block grid, feed points to supply pins     2% per rail           1.64% on VDD (11.5 mV), 1.63% on VSS (11.4 mV)
 =========================================  ====================  ==============================================
 
-The 1.60% on each rail comes from run ``ir`` on the layout of ``route_02`` with the 25 um checkerboard, at the
-workload's 113.7 mW of ``signoff_02`` (about 162 mA, or 4 mA a bump). The worst VDD point lies at the
-``svc_tab_1`` macro and the worst VSS point at the west edge. The SRAMs are counted with the specification's
-5 mW per 256x128 and 3 mW per 256x64 macro at full activity, so the power and the drop are estimates. Sparser feeds gave more drop on the same layout, as the table below shows.
+The drop was read by sign-off's ``ir`` check on the layout of ``route_04`` at the workload's 124.4 mW at TT
+(about 178 mA, or 4.2 mA a bump). The worst VDD point lies at the ``svc_tab_1`` macro and the worst VSS point at
+the west edge (x = 9.50 um, y = 97.74 um). The SRAMs are counted with the specification's 5 mW per 256x128 and
+3 mW per 256x64 macro at full activity, so the power and the drop are estimates. Sparser feeds gave more drop
+on the layout of ``route_02``, as the table below shows (``runs/ir_feed.rst``).
 
 =========================================  ===================  ===================
-Feed                                       VDD                  VSS
+Feed on ``route_02``                       VDD                  VSS
 =========================================  ===================  ===================
 Offset 50 um grids, 40 and 18 points       2.30%                4.37%
 Checkerboard at 30 um                      2.15%                2.33%
@@ -341,34 +359,182 @@ Checkerboard at 25 um                      1.60%                1.60%
 9.1 Contents
 ------------
 
-The hand-off views of a revision are built by ``make views VARIANT=base`` or ``make views VARIANT=eco`` into
+The hand-off views of a revision are built by ``make -C flow views VARIANT=base`` or ``VARIANT=eco`` into
 ``build/views/<variant>/``, from that revision's routed database. They are built, not committed. The views are
 given in the table below.
 
-===================  ==========================================================================================
-View                 Content
-===================  ==========================================================================================
-GDS                  Layout of the block with its macros
-LEF                  Abstract with the outline, the signal pins on M5 and M6 and the supply pins on M9
-Liberty              Timing model of the block at SS, TT and FF, one file per corner
-Verilog              Netlist of the routed database, with the scan chains stitched
-SPEF                 Extracted parasitics, one file per corner (SS, TT, FF)
-SDC                  Constraints by mode, ``func`` and ``shift``
-Pin order            The table of section 4.2
-===================  ==========================================================================================
+=============================  ==========================================================================
+File                           Content
+=============================  ==========================================================================
+``hibiscus_oam.gds``           Layout of the block with its macros, the flow's GDS byte for byte
+``hibiscus_oam.lef``           Abstract with the outline, the signal pins on M5 and M6, the supply pins on
+                               M9 and every layer obstructed over the whole die
+``hibiscus_oam_SS.lib``,       Timing model of the block at SS, TT and FF, one file per corner
+``_TT.lib``, ``_FF.lib``
+``hibiscus_oam.v``             Netlist of the routed database, with the scan chains stitched
+``hibiscus_oam_SS.spef``,      Parasitics of each corner, sign-off's extraction where it exists, else the
+``_TT.spef``, ``_FF.spef``     flow's
+``hibiscus_oam.func.sdc``,     Constraints by mode, each the mode's SDC with the files it sources written
+``hibiscus_oam.shift.sdc``     in place
+``hibiscus_oam.pins.tsv``      The pin order of section 4.3
+``MANIFEST``                   Revision, results and parasitics used, and a checksum of every view
+=============================  ==========================================================================
 
-Each Liberty model is written in a session of its own for one corner, from an SDC without
-``set_driving_cell``, so that no assumed driver is built into the model's input arcs and the chip's timer
-applies its own. The model's clock arrivals are those of section 5.2 at its corner.
+ASAP7's extraction rules hold one corner, so the three SPEF files are equal. The SDC views still source the
+sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` picks the reference register of each port delay at
+the corner being read, so they can be read only where that command is installed.
 
-9.2 Checks
-----------
+9.2 How the views are built
+---------------------------
 
-No check of the views has run yet, so their results are not yet measured and none is given here. Sign-off's
-own checks on the base database in
-``signoff_02`` found the GDS clean beyond the stock blocks' rules in the 114 of 570 windows that the DRC deck
-read, and every pin and port on its net in LVS. The ``rebuilt`` check, which compares committed views with
-rebuilt ones, did not apply, since the configuration names no committed view.
+The GDS, netlist and SPEF are copies of the revision's results. The LEF (``write_abstract_lef
+-bloat_occupied_layers``) and the pin order (``scripts/pin_order.tcl``) are written from the routed database.
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own with only that
+corner's libraries and extraction loaded. A model written with several corners loaded takes the slow
+corner's clock to output at the fast corner too, which hides hold misses at the top. The model's SDC is the
+functional SDC without ``set_driving_cell`` and ``set_load``, since a driving cell would count the clock
+port's driver into every arc and a load would be counted twice in every clock to output table. The slew of the
+SDC's driver at each input is given to the model as an input transition instead. ``write_timing_model`` sets
+the derates aside, so the models carry no OCV, and the ``shift`` mode has no model.
+
+The revision's results are read from ``build/flow/results`` and sign-off's extraction and timing from
+``build/signoff``, unless ``VIEWS_RESULTS``, ``VIEWS_PARASITICS`` and ``VIEWS_TIMING`` name other folders.
+The views are only read from those folders, never rebuilt there.
+
+The build of run ``views_04`` on ``route_04`` is given in the table below, on 3 threads. The peak memory is that
+of the largest single process.
+
+==================================================  ============  ============
+Step                                                Time          Peak memory
+==================================================  ============  ============
+Views (``views-files``)                             8.0 min       2.23 GB
+Checks (``views-check``)                            7.0 min       2.26 GB
+Negative tests (``views-negative``)                 3.1 min       2.26 GB
+==================================================  ============  ============
+
+9.3 Checks and tolerances
+-------------------------
+
+``make -C flow views`` runs every check after the views are built and fails if one fails. Each check holds its
+view to the database that wrote it, and the Liberty check also to sign-off's timing of that database. The
+checks and their tolerances are given in the table below.
+
+==========  ==========================================  ==========================  ==========================================
+Check       Compared against                            Tolerance                   Reason
+==========  ==========================================  ==========================  ==========================================
+GDS         Flow's GDS byte for byte, then the LEF's    None, 1 nm                  Copied and written from the same
+            size, top cell name and die area layer,                                 database
+            and a label of every port at its pin
+            centre on its layer
+LEF         Database name, class, size, every port a    None, in database units     Written from the same database
+            pin with its direction, use and exact       (1 nm)
+            shapes, whole-die obstructions
+Pin order   Database side, layer and centre of every    None, 1 nm                  Written from the same database
+            port, order without a gap, LEF shapes
+Netlist     Database module name, ports and             None, names exact           Written from the same database
+            directions, every instance with its master
+            and the nets of all its pins
+SDC         Read on the database without a warning,     None, line for line         Each view is its mode's SDC with the
+            then the constraints that the timer holds                               sourced files written in place
+            (``write_sdc``) against those from the
+            mode's own SDC
+Liberty     Flat timing of the database with its        Driver's delay into the     A Liberty pin has one capacitance, so
+            extraction and the SDC, derates set to 1:   data and clock pins, plus   the chip drives an input's whole wire
+            worst setup, hold and clock to output of    5 ps                        as one lump where flat timing sees its
+            each port family and its heaviest input                                 resistance shield part of it. The 5 ps
+                                                                                    covers slope and waveform at the pins
+Liberty     Sign-off's slack at each sample's           1 ps                        Same database, extraction, libraries
+            endpoint, against flat timing with the                                  and SDC, so only rounding parts them
+            SDC's derates
+==========  ==========================================  ==========================  ==========================================
+
+The results of ``views_04`` are given in the table below.
+
+==========  ====================================================================================
+Check       Result on ``route_04``
+==========  ====================================================================================
+GDS         pass, 296.622 x 185.49 um, 1,551 port labels at their pins
+LEF         pass, 1,553 ports as pins with equal shapes, 9 routing layers obstructed
+Pin order   pass, 1,551 ports as in the database and the LEF
+Netlist     pass, 1,551 ports and 119,431 instances with their connections
+SDC         pass, ``func`` 4,682 and ``shift`` 4,680 constraint lines as from the modes' own SDC
+Liberty     pass at SS, TT and FF, 78 figures each within their tolerance, the widest model
+            difference 9.0 ps at SS, 8.0 ps at TT and 7.0 ps at FF, and every sample's endpoint
+            within 1 ps of sign-off's slack
+==========  ====================================================================================
+
+Each check was seen to fail on a bad copy of its view, made from the good views by
+``scripts/write_views_faults.py`` in ``make -C flow views-negative``, which fails unless every check fails and
+names the fault. The bad inputs and the faults reported in ``views_04`` are given in the table below.
+
+==========  ==================================================  ==============================================
+Check       Bad input                                           Fault reported
+==========  ==================================================  ==============================================
+GDS         Label ``timebase_tick`` renamed                     port ``timebase_tick`` has no label
+LEF         Pin ``timebase_tick`` moved 0.096 um east           pin shapes differ from the port's
+Pin order   ``timebase_tick`` and ``port_status[63]`` swapped   row and database differ for both ports
+Netlist     Port ``timebase_tick`` left out                     port ``timebase_tick`` is not declared
+SDC         ``shift`` without the case analysis of              2 ``set_case_analysis`` lines missing, and
+            ``scan_en`` and ``test_mode``                       every port delay on another reference register
+Liberty     FF setup tables of ``timebase_tick`` raised 50 ps   through the model 49.7 ps beyond flat timing,
+                                                                against 10.5 ps allowed
+==========  ==================================================  ==============================================
+
+9.4 Liberty figures against sign-off
+------------------------------------
+
+Each figure counts from the port's input delay point and from the clock's edge at its port, both ahead of the
+SDC's drivers. Setup is the data delay less the capture clock delay plus the library setup time, hold the
+capture clock delay less the data delay plus the hold time, and clock to output the output arrival after the
+launch edge with 10 fF. Sign-off's figure is the figure that its slack in ``signoff_04`` gives for the same
+path. The model carries no derate, so the SDC's 5% derate share, measured on the flat timing, is added to the
+model's figure before the two are compared, and the difference is the model's figure plus that share less
+sign-off's. The worst arc of each port family at SS for setup and clock to output, and at FF for hold, is given
+in the table below in ps. A dash stands where the family's worst arc is not the worst path at its endpoint, so
+that sign-off lists no figure of its own for it.
+
+===================  ================  ======  ==========  ============  ==========  ==========
+Ports                Check             Corner  Model       Derate        Sign-off    Difference
+===================  ================  ======  ==========  ============  ==========  ==========
+``enq_in[87]``       setup             SS          -195.8         +49.6      -145.6        -0.7
+``ccm_data[24]``     setup             SS          -251.4         +35.2      -215.1        -1.2
+``ccm_valid``        setup             SS           -58.5         +38.9       -18.5        -1.2
+``port_status[40]``  setup             SS          -194.9         +52.2      -141.4        -1.2
+``timebase_tick``    setup             SS          -383.3         +32.2           -           -
+``desc_ready``       setup             SS           -52.6         +50.9        -0.5        -1.2
+``reg_req``          setup             SS           364.8         +32.0       397.8        -1.0
+``reg_we``           setup             SS            90.8         +17.0           -           -
+``reg_addr[5]``      setup             SS           282.2         +26.7       310.0        -1.1
+``reg_wdata[1]``     setup             SS            79.6         +16.5           -           -
+``scan_in[7]``       setup             SS           -15.7         +13.8        -2.0        +0.2
+``enq_out[61]``      clock to output   SS           875.8         +43.9       920.9        -1.2
+``ccm_ready``        clock to output   SS           745.7         +37.3       783.4        -0.4
+``desc_data[1]``     clock to output   SS           819.0         +41.0       861.7        -1.7
+``desc_valid``       clock to output   SS           822.9         +41.2       864.5        -0.5
+``irq``              clock to output   SS           887.2         +44.5       934.0        -2.3
+``reg_ack``          clock to output   SS           381.3         +19.2       402.5        -2.0
+``reg_rdata[7]``     clock to output   SS           428.7         +21.4       450.5        -0.3
+``scan_out[6]``      clock to output   SS           917.6         +45.9       963.8        -0.4
+``enq_in[559]``      hold              FF           278.2         +22.7       301.1        -0.2
+``ccm_data[54]``     hold              FF           278.6         +19.1       297.7         0.0
+``ccm_valid``        hold              FF           271.5         +19.2       290.7         0.0
+``port_status[29]``  hold              FF           272.1         +19.2       291.5        -0.2
+``timebase_tick``    hold              FF           268.2         +19.3       288.2        -0.6
+``desc_ready``       hold              FF           265.2         +24.5           -           -
+``reg_req``          hold              FF           -11.4         +10.1           -           -
+``reg_we``           hold              FF            21.1          +8.3        31.9        -2.5
+``reg_addr[6]``      hold              FF            60.3          +7.1        67.5         0.0
+``reg_wdata[23]``    hold              FF            27.5          +7.7        42.2        -7.0
+``scan_in[5]``       hold              FF           269.2         +19.4       293.8        -5.2
+===================  ================  ======  ==========  ============  ==========  ==========
+
+The model and sign-off agree within 2.4 ps on every setup and clock to output row. The hold arcs of
+``reg_wdata``, ``reg_we`` and ``scan_in`` read 2.5 to 7.0 ps below sign-off at FF, and up to 9.0 ps at SS,
+within the drivers' delay into the lumped pin capacitance that the tolerance allows. The model is that much
+optimistic for hold there, so the chip should keep 10 ps of hold margin on those ports when it times the block
+by its model. The derate share is the block's own OCV, 7 to 52 ps a figure over the three corners. A chip that
+times the block by its model without a derate on the model's arcs loses that much margin against the block's
+sign-off.
 
 10. Revisions
 =============
@@ -384,7 +550,8 @@ software cannot tell them apart from the registers.
 
 The change adds one LCK-pending flag for each level (8 flops) and about 62 gates and buffers in the walker's
 select region. It is made by a script on the routed base database with the clock tree frozen, with at most 300
-cells added or moved. The new flops join existing ``core_clk`` leaves and the scan chain of their strip.
+cells added, moved or resized. The new flops join existing ``core_clk`` leaves and the scan chains, each after a
+chain flop of its own leaf.
 
 10.2 Differences at the ports
 -----------------------------
@@ -415,36 +582,28 @@ unit are the same in both. In the ECO revision an AIS root can wait behind the L
 10.3 Status of the ECO revision
 -------------------------------
 
-The ECO revision's RTL patch passes its 17 bench runs, and its workload trace equals the recorded one, as in
-the base (``eco/README.rst``). Its database, its sign-off under its own configuration, its equivalence with the
-patched RTL, its cell count against the limit of 300 and its views are not yet measured.
+The ECO revision's RTL patch passes its 17 bench runs in both revisions, and its workload trace equals the
+recorded one, as in the base. Its database is built by the ECO scripts of ``flow/`` on the routed base
+database. Its sign-off under its own configuration is not yet recorded, and its views have not been built or
+checked. Its clock insertion, chain lengths and Liberty figures are therefore not given here, and those of the
+base revision stand for it only where the change leaves them alone.
 
 11. Open items
 ==============
 
-The design is not signed off. ``signoff_02`` ended in SIGNOFF FAIL, and the misses that stand are the rows of
-``signoff/pending``, given in the table below with their figures on ``route_02``.
+The design is not signed off. ``signoff_04`` ended in SIGNOFF FAIL, and the misses that stand are the rows of
+``signoff/pending``, given in the table below with their figures on ``route_04``.
 
 ===============  ===============================================================================================
-Row              Miss on ``route_02``
+Row              Miss on ``route_04``
 ===============  ===============================================================================================
-``slack``        Setup -198.5 ps in ``func`` at SS on 130 endpoints inside the walker, on the visited
-                 test-and-set loop, and hold -36.3 ps at FF on 87 endpoints, shift paths in ``u_visited_ais``.
-                 No port interface misses setup (section 7)
-``electrical``   Data slew up to 623.5 ps against Liberty's 320 ps at SS on 1,680 pins, and one output at
-                 23.57 fF against 23.04 fF
-``clocks``       Clock slew 251.2 ps at TT against 60 ps on 1,014 of 20,059 register clock pins, and 326 ps at
-                 the SRAM clock pins
-``routing``      Two M4 spacing markers between an ``rmep_state`` macro and its neighbour's wire. The floorplan
-                 now stands the stacked macros 2.16 um apart, which no routed run has yet used
-``rtl``          5,164 of 19,967 registers and 640 of 1,412 macro inputs not shown equal to the RTL, not yet
-                 diagnosed, while the bench passes on both netlists and the final netlist is proved equal to
-                 synthesis
-``record``       No recorded sign-off figures yet
+``electrical``   Data slew over Liberty's 320 ps on 223 pins at SS (worst 462.6 ps), 96 at TT and 98 at FF.
+                 Capacitance is met
+``clocks``       Port register skew 100.3 ps at SS against 62.5 ps (34 of 1,854 port registers), 78.6 ps at TT
+                 and 68.7 ps at FF (section 5.2). Clock slew at the register pins is met
+``record``       No recorded sign-off figures yet, for want of a passing run
 ===============  ===============================================================================================
 
-Since ``signoff_02`` the static drop (section 8) and the shift-mode reset paths (section 7) have been closed on
-the same database. The next routed run rebuilds the clock tree and repairs on a corrected wire model, so the
-clock arrivals of section 5.2, the slacks of section 7 and the pin spans of section 4.1 are to be read again
-from it. The ECO revision is not signed off and has not been built (section 10.3), and the checks of the views
-have not run (section 9.2).
+The ECO revision's sign-off and views are not yet recorded (section 10.3). The SDC views depend on the sign-off
+command's ``sdc.tcl`` (section 9.1). The LEF's obstructions cover the pins' own layers over the whole die,
+including the pins, and no chip-level route has yet reached them.
