@@ -49,4 +49,6 @@ ir_run1, ir_run2    ``route_02``, new feed points                1.60% drop on b
 shift_reset         ``route_02``, shift SDC with resets held     shift setup +669 ps at SS
 drt_memory          ``route_03``, first routing pass alone       43.6 GB; 29.6 GB without the M1-M2 rail cuts
 irv1                ``route_03``, grid with sparse rail cuts    1.62% VDD, 1.68% VSS
+views_04            ``route_04`` with the extraction and        hand-off views built, every check passes, and each
+                    timing of ``signoff_04``                    fails on its bad input
 ==================  ==========================================  ====================================================
