@@ -112,9 +112,10 @@ $(ECO_WORK)/eco_reference.json: $(BUILD)/results/asap7/hibiscus_oam/eco_ref/1_2_
 # Three sessions of the flow's 'run' target: eco.tcl edits, places, clocks
 # and stitches the base's 6_final.odb and proves the result; eco_route.tcl
 # routes the changed nets in a scratch session where every other net is
-# special; eco_finish.tcl takes their wires back, fills and writes
-# 6_1_fill.odb with the base's SDC. The flow's final report step then writes
-# 6_final.odb, .v, .def and the extraction, as in the base.
+# special, and in up to four more passes only the nets at the markers of the
+# pass before and their neighbours; eco_finish.tcl takes their wires back,
+# fills and writes 6_1_fill.odb with the base's SDC. The flow's final report
+# step then writes 6_final.odb, .v, .def and the extraction, as in the base.
 ECO_CORES ?= 4
 ECO_RUN    = $(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_CORES) \
              ECO_BASE=$(BASE) ECO_WORK=$(ECO_WORK) RUN_SCRIPT=$(FLOW_DIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(1)) run
@@ -124,10 +125,10 @@ eco-layout: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/6_1_fill.odb: $(BASE)/6_final.odb $(BASE)/scan_chains.tsv $(ECO_JSON) $(FLOW_DIR)/eco_patch.py \
                              $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_finish.tcl grt_setup.tcl)
 	rm -rf $(ECO_WORK)/proof $(ECO_WORK)/final_proof $(ECO_WORK)/placed.odb $(ECO_WORK)/route_in.def \
-	  $(ECO_WORK)/route_out.def $@
+	  $(ECO_WORK)/route_out.def $(ECO_WORK)/route_pass*.def $(ECO_WORK)/routed_pass*.txt $(ECO_WORK)/route_drc*.rpt $@
 	$(call ECO_RUN,eco.tcl)
 	test -s $(ECO_WORK)/route_in.def
-	for pass in 1 2 3; do \
+	for pass in 1 2 3 4 5; do \
 	  $(call ECO_RUN,eco_route.tcl) ECO_ROUTE_PASS=$$pass; \
 	  test -s $(ECO_WORK)/route_out.def && break; \
 	done

@@ -312,7 +312,15 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# A site of padding on each side of a new cell leaves the router room to
+# reach its pins between the kept wires
+foreach inst $new_insts {
+    dpl::set_padding_inst $inst 1 1
+}
 log_cmd detailed_placement
+foreach inst $new_insts {
+    dpl::set_padding_inst $inst 0 0
+}
 dict for {inst value} $status {
     $inst setPlacementStatus $value
 }
@@ -323,6 +331,241 @@ foreach inst $new_insts {
     set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
 }
 puts [format "eco: new cells legalized, at most %.1f um from their start ([elapsed])" [expr {$moved / 1000.0}]]
+
+# ----------------------------------------------------------------------------
+# Sites clear of kept wires
+# ----------------------------------------------------------------------------
+
+# The new cells took the place of fill, under wires that the router cannot
+# move. Each new cell moves to the free site near its legal place where the
+# fewest kept nets have a wire or via within 20 nm of its pins or
+# obstructions on the same layer, or over its pins on the layer above, since
+# every such net must be routed again. On route_04 the legal places alone
+# left 139 such nets, and their route ended with markers among the kept
+# wires.
+set tech        [$db getTech]
+set bloat       20
+set kept_layers [dict create M1 1 M2 1 M3 1]
+set above       [dict create M1 M2 M2 M3]
+set row_list    [$block getRows]
+set site_width  [[[lindex $row_list 0] getSite] getWidth]
+set row_height  [[[lindex $row_list 0] getSite] getHeight]
+set core_y      [[$block getCoreArea] yMin]
+set reach_x     2500
+set reach_rows  4
+
+proc place_box {inst box} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set bbox [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    switch [$inst getOrient] {
+        R0   { }
+        MX   { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+        MY   { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+        R180 {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        default { error "eco: [$inst getName] has orientation [$inst getOrient]" }
+    }
+    return [list [expr {[$bbox xMin] + $x0 - $::bloat}] [expr {[$bbox yMin] + $y0 - $::bloat}] \
+                 [expr {[$bbox xMin] + $x1 + $::bloat}] [expr {[$bbox yMin] + $y1 + $::bloat}]]
+}
+
+# Shapes of a new cell that a kept wire must keep clear of: obstructions and
+# pins on their own layer, pins again on the layer above
+proc cell_geometry {inst} {
+    set master [$inst getMaster]
+    set geometry {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [dict exists $::above [$layer getName]]} {
+            lappend geometry [list [$layer getName] {*}[place_box $inst $box]]
+        }
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || ![dict exists $::above [$layer getName]]} {
+                    continue
+                }
+                set placed [place_box $inst $box]
+                lappend geometry [list [$layer getName] {*}$placed]
+                lappend geometry [list [dict get $::above [$layer getName]] {*}$placed]
+            }
+        }
+    }
+    return $geometry
+}
+
+proc row_of {y} {
+    return [expr {int(floor(double($y - $::core_y) / $::row_height))}]
+}
+
+proc bin_of {x} {
+    return [expr {int(floor($x / 1000.0))}]
+}
+
+# Kept wires and vias on M1 to M3 in reach of the new cells, by layer, row
+# and micron of x
+lassign [list 1e12 1e12 -1e12 -1e12] search_x0 search_y0 search_x1 search_y1
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    set search_x0 [expr {min($search_x0, [$box xMin] - $reach_x - $bloat)}]
+    set search_x1 [expr {max($search_x1, [$box xMax] + $reach_x + $bloat)}]
+    set search_y0 [expr {min($search_y0, [$box yMin] - $reach_rows * $row_height - $bloat)}]
+    set search_y1 [expr {max($search_y1, [$box yMax] + $reach_rows * $row_height + $bloat)}]
+}
+set kept_shapes [dict create]
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set name [$net getName]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape xMax] <= $search_x0 || [$shape xMin] >= $search_x1 ||
+                [$shape yMax] <= $search_y0 || [$shape yMin] >= $search_y1} {
+                continue
+            }
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            set entry [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            foreach layer $layers {
+                if {![dict exists $kept_layers $layer]} {
+                    continue
+                }
+                for {set row [row_of [$shape yMin]]} {$row <= [row_of [$shape yMax]]} {incr row} {
+                    for {set bin [bin_of [$shape xMin]]} {$bin <= [bin_of [$shape xMax]]} {incr bin} {
+                        dict lappend kept_shapes $layer,$row,$bin $entry
+                    }
+                }
+            }
+        }
+    }
+}
+
+# Kept nets that a new cell at its present place would need routed again
+proc conflicts {inst} {
+    set names [dict create]
+    foreach shape [cell_geometry $inst] {
+        lassign $shape layer x0 y0 x1 y1
+        for {set row [row_of $y0]} {$row <= [row_of $y1]} {incr row} {
+            for {set bin [bin_of $x0]} {$bin <= [bin_of $x1]} {incr bin} {
+                if {![dict exists $::kept_shapes $layer,$row,$bin]} {
+                    continue
+                }
+                foreach entry [dict get $::kept_shapes $layer,$row,$bin] {
+                    lassign $entry name kx0 ky0 kx1 ky1
+                    if {$kx1 > $x0 && $kx0 < $x1 && $ky1 > $y0 && $ky0 < $y1} {
+                        dict set names $name 1
+                    }
+                }
+            }
+        }
+    }
+    return [dict size $names]
+}
+
+# Rows by index, and the cells in reach by row, with a site of room kept on
+# each side of a new cell
+set rows [dict create]
+foreach row $row_list {
+    lassign [$row getOrigin] row_x row_y
+    dict set rows [row_of $row_y] [list $row_x [expr {$row_x + [$row getSiteCount] * $site_width}] [$row getOrient]]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMax] <= $search_x0 || [$box xMin] >= $search_x1 ||
+        [$box yMax] <= $search_y0 || [$box yMin] >= $search_y1} {
+        continue
+    }
+    for {set row [row_of [$box yMin]]} {$row < [row_of [$box yMax]]} {incr row} {
+        dict lappend occupied $row [list $inst [$box xMin] [$box xMax]]
+    }
+}
+proc site_free {inst row x} {
+    set width [[$inst getMaster] getWidth]
+    set x0 [expr {$x - $::site_width}]
+    set x1 [expr {$x + $width + $::site_width}]
+    if {![dict exists $::occupied $row]} {
+        return 1
+    }
+    foreach entry [dict get $::occupied $row] {
+        lassign $entry other ox0 ox1
+        if {$other ne $inst && $ox1 > $x0 && $ox0 < $x1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set before 0
+set after 0
+set shifted 0
+foreach inst $new_insts {
+    if {[[$inst getMaster] getHeight] != $row_height} {
+        continue
+    }
+    set cost [conflicts $inst]
+    incr before $cost
+    if {$cost == 0} {
+        continue
+    }
+    lassign [$inst getLocation] start_x start_y
+    set start_orient [$inst getOrient]
+    set start_row [row_of $start_y]
+    set best [list $cost 0 $start_x $start_y $start_orient]
+    for {set row [expr {$start_row - $reach_rows}]} {$row <= $start_row + $reach_rows} {incr row} {
+        if {![dict exists $rows $row]} {
+            continue
+        }
+        lassign [dict get $rows $row] row_x0 row_x1 orient
+        set y [expr {$core_y + $row * $row_height}]
+        set width [[$inst getMaster] getWidth]
+        set first [expr {$row_x0 + int(ceil(double(max($row_x0, $start_x - $reach_x, $x_min) - $row_x0) / $site_width)) * $site_width}]
+        for {set x $first} {$x <= min($start_x + $reach_x, $x_max - $width, $row_x1 - $width)} {incr x $site_width} {
+            if {$y < $y_min || $y + $row_height > $y_max || ![site_free $inst $row $x]} {
+                continue
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            set candidate [list [conflicts $inst] [expr {abs($x - $start_x) + abs($y - $start_y)}] $x $y $orient]
+            if {[lindex $candidate 0] < [lindex $best 0] ||
+                ([lindex $candidate 0] == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1])} {
+                set best $candidate
+            }
+        }
+    }
+    lassign $best cost distance x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr after $cost
+    if {$distance > 0} {
+        incr shifted
+        foreach key [dict keys $occupied] {
+            dict set occupied $key [lmap entry [dict get $occupied $key] {expr {[lindex $entry 0] eq $inst ? [continue] : $entry}}]
+        }
+        dict lappend occupied [row_of $y] [list $inst $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    }
+}
+puts "eco: $shifted new cells moved to sites clear of kept wires; kept nets in their way $before before, $after after ([elapsed])"
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -504,58 +747,22 @@ if {[catch {exec {*}$verifier >@ stdout 2>@ stderr}]} {
 # ----------------------------------------------------------------------------
 
 # Every net whose pins changed or moved is routed again. So is every kept net
-# whose wire or via on M1 or M2 comes within 20 nm of a pin or obstruction of
-# a new cell on the same layer: the new cells took the place of fill, and
-# the scan flops bring pins and obstructions on M2. The router checks no
-# fixed shape against another, so it does not see these. On route_03 they
-# were 9 shorts at sign-off; taking every kept net over a new cell on M1 to
-# M3 instead (185 nets on route_04) made the router outgrow 12 GB.
+# whose wire or via still comes within 20 nm of a pin or obstruction of a new
+# cell on the same layer, or over a pin on the layer above, after the sites
+# were chosen. The router checks no fixed shape against another, so it does
+# not see these; on route_03 they were 9 shorts at sign-off.
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
     }
 }
 
-# Pins and obstructions of the new cells on M1 and M2, in die coordinates
-set tech [$db getTech]
-set pin_layers [dict create [$tech findLayer M1] M1 [$tech findLayer M2] M2]
-set bloat 20
-set cell_shapes [dict create M1 {} M2 {}]
+# Shapes of the new cells that kept wires must keep clear of, by layer
+set cell_shapes [dict create M1 {} M2 {} M3 {}]
 set boxes {}
-proc place_box {inst box} {
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    set bbox [$inst getBBox]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    switch [$inst getOrient] {
-        R0   { }
-        MX   { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
-        MY   { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
-        R180 {
-            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-        }
-        default { error "eco: [$inst getName] has orientation [$inst getOrient]" }
-    }
-    return [list [expr {[$bbox xMin] + $x0 - $::bloat}] [expr {[$bbox yMin] + $y0 - $::bloat}] \
-                 [expr {[$bbox xMin] + $x1 + $::bloat}] [expr {[$bbox yMin] + $y1 + $::bloat}]]
-}
 foreach inst $new_insts {
-    set master [$inst getMaster]
-    set geometry [$master getObstructions]
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach mpin [$mterm getMPins] {
-            lappend geometry {*}[$mpin getGeometry]
-        }
-    }
-    foreach box $geometry {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [dict exists $pin_layers $layer]} {
-            dict lappend cell_shapes [dict get $pin_layers $layer] [place_box $inst $box]
-        }
+    foreach shape [cell_geometry $inst] {
+        dict lappend cell_shapes [lindex $shape 0] [lrange $shape 1 4]
     }
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -568,6 +775,7 @@ foreach box $boxes {
     set area_x1 [expr {max($area_x1, $bx1 + $bloat)}]
     set area_y1 [expr {max($area_y1, $by1 + $bloat)}]
 }
+set pin_layers [dict create [$tech findLayer M1] M1 [$tech findLayer M2] M2 [$tech findLayer M3] M3]
 
 proc meets {shape layer} {
     foreach box [dict get $::cell_shapes $layer] {
@@ -579,9 +787,6 @@ proc meets {shape layer} {
     return 0
 }
 
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 set crossing 0
 foreach net [$block getNets] {
     set wire [$net getWire]
@@ -622,7 +827,7 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "eco: $crossing kept nets come near a pin or obstruction of a new cell on M1 or M2 and are routed again"
+puts "eco: $crossing kept nets come near a pin or obstruction of a new cell, or over a pin, and are routed again"
 
 # Their wires are taken up; the changed nets are listed for the router
 set channel [open $work/routed_nets.txt w]

@@ -37,37 +37,60 @@ if {$markers > 0} {
     error "eco: the router left $markers markers, see $work/route_drc.rpt"
 }
 
-set channel [open $work/routed_nets.txt]
-set changed [dict create]
-foreach name [split [string trim [read $channel]] \n] {
-    dict set changed $name {}
+# Nets that each routing pass routed; a net's wires come from the DEF of the
+# last pass that routed it
+proc read_list {path} {
+    set channel [open $path]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    return $names
 }
-close $channel
+set source [dict create]
+set passes [lsort -integer [lmap path [glob -nocomplain $work/routed_pass*.txt] {
+    regsub {^.*routed_pass(\d+)\.txt$} $path {\1}
+}]]
+if {![llength $passes]} {
+    error "eco: no routing pass left its list of routed nets in $work"
+}
+foreach pass $passes {
+    foreach name [read_list $work/routed_pass$pass.txt] {
+        dict set source $name $pass
+    }
+}
 
-# The NETS section of the router's DEF, each changed net's text after ROUTED
-set channel [open $work/route_out.def]
-set in_nets 0
-set name {}
-set text {}
-while {[gets $channel line] >= 0} {
-    if {!$in_nets} {
-        set in_nets [string match "NETS *" $line]
-        continue
-    }
-    if {[string match "END NETS*" $line]} {
-        break
-    }
-    if {[regexp {^\s*- (\S+)} $line -> name]} {
-        set text {}
-    }
-    if {[dict exists $changed $name]} {
-        append text " " $line
-        if {[string match "*;" [string trimright $line]]} {
-            dict set changed $name $text
+# The NETS section of each pass's DEF, each net's text after ROUTED
+set changed [dict create]
+foreach pass $passes {
+    set channel [open $work/route_pass$pass.def]
+    set in_nets 0
+    set name {}
+    set text {}
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set text {}
+        }
+        if {[dict exists $source $name] && [dict get $source $name] == $pass} {
+            append text " " $line
+            if {[string match "*;" [string trimright $line]]} {
+                dict set changed $name $text
+            }
         }
     }
+    close $channel
 }
-close $channel
+dict for {name pass} $source {
+    if {![dict exists $changed $name]} {
+        error "eco: $name is not among the nets of route_pass$pass.def"
+    }
+}
+puts "eco: wires of [dict size $changed] nets from routing passes $passes"
 
 # ----------------------------------------------------------------------------
 # Wires
