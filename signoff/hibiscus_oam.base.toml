@@ -142,3 +142,12 @@ sources.VSS = [
     ["M9", 284.960, 119.244],
     ["M9", 284.960, 172.241],
 ]
+
+# ----------------------------------------------------------------------------
+# Design file
+# ----------------------------------------------------------------------------
+
+# The frozen RTL and bench. The configuration reads it where it names its
+# design file as "$design"; the ECO revision names its own.
+[vars]
+design = "design.json"

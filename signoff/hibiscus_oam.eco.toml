@@ -19,17 +19,16 @@ gds   = "build/flow/results/asap7/hibiscus_oam/eco/6_final.gds"
 # The ECO is a script on the base's routed database. Its clock tree, ports,
 # pins and outline stay as they are. The new LCK-pending flops are the only
 # sinks added to the tree, each on the leaf net of a register that shares its
-# clock in the ECO netlist. The arrival tag flops (g_order) leave the tree only
-# where the ECO synthesis drops them, which a base synthesized without its
-# registers kept allows, since the ECO select no longer reads them.
+# clock in the ECO netlist. The base keeps every register, so the arrival tag
+# flops (g_order) stay in both revisions.
 # Placement is not kept whole, because the dead gates of the former select
 # are removed and the fill of the changed area is placed anew; the goals
 # below bound the cells added, moved and resized instead.
 [frozen]
 start  = "build/flow/results/asap7/hibiscus_oam/base/6_final.odb"
 keep   = ["clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["u_walker.u_roots.lck_pending*", "u_walker.u_roots.g_order*"]
-reason = "the ECO adds one LCK-pending flop per level on existing leaves of the core_clk register tree, and drops the arrival tags where its synthesis does"
+except = ["u_walker.u_roots.lck_pending*"]
+reason = "the ECO adds one LCK-pending flop per level on existing leaves of the core_clk register tree"
 
 # ----------------------------------------------------------------------------
 # Goals

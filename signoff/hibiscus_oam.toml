@@ -4,7 +4,7 @@
 
 include = ["signoff/hibiscus_oam.limits.toml", "signoff/hibiscus_oam.$variant.toml"]
 name    = "hibiscus_oam-$variant"
-design  = "design.json"
+design  = "$design"
 patience = 4
 
 [vars]
