@@ -58,6 +58,27 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 ::grt_corners "after the electrical repair"
 
+# Sharper edges shorten the fast paths: on route_04's database this repair
+# took hold at the fast corner from +9.3 to +2.8 ps. Hold is repaired again at
+# the flow's margin where a corner reads under it. A margin of 20 ps for the
+# flow's own repair at global route did not converge in route_05 (4,415 hold
+# buffers in 5,930 iterations, worst endpoint unchanged), so the margin stays.
+set ::hold_short 0
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $::env(HOLD_SLACK_MARGIN)} {
+        set ::hold_short 1
+    }
+}
+if {$::hold_short} {
+    repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_hold.rpt
+    estimate_parasitics -global_routing
+    ::grt_corners "after the last hold repair"
+}
+
 set report $::env(REPORTS_DIR)/5_1_grt_timing.rpt
 report_clock_skew -digits 1 > $report
 foreach corner {slow fast} {

@@ -30,9 +30,3 @@ foreach net [[ord::get_db_block] getNets] {
         $net setNonDefaultRule NULL
     }
 }
-
-# The flow's repair after global route holds hold to this margin. With the
-# clock tree's margin of 10 ps, route_04 read +9.3 ps at the fast corner after
-# the repair's own incremental route and +1.0 ps at sign-off, and route_05
-# +3.9 ps, so the global route repair keeps 20 ps
-set ::env(HOLD_SLACK_MARGIN) 20
