@@ -59,8 +59,8 @@ gds:
 
 # Every check in both modes at all corners on the routed result, then the
 # project's own checks on it, the clock tree on sign-off's parasitics of each
-# corner, and the slack of the loops and port interfaces at SS. Each runs
-# even if an earlier one fails.
+# corner, the slack of the loops and port interfaces at SS, and the hand-off
+# views with their checks. Each runs even if an earlier one fails.
 RESULTS    = build/flow/results/asap7/hibiscus_oam/base
 OWN_CHECKS = check_vt_mix check_utilization check_clock_tree
 
@@ -74,6 +74,7 @@ signoff: gds
 	tclsh scripts/check_scan_shift.tcl $(RESULTS)/6_final.v $(RESULTS)/scan_chains.tsv build/signoff/scan_shift || status=1; \
 	DB=$(RESULTS)/6_final.odb SPEF=build/signoff/full/parasitics/SS.spef OUT=build/signoff/paths.txt \
 	  openroad -no_init -exit -threads $(CORES) scripts/report_paths.tcl || status=1; \
+	$(MAKE) -C flow views VARIANT=base || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
