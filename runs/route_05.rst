@@ -1,0 +1,118 @@
+.. ----------------------------------------------------------------------------
+.. route_05.rst    sparse rail cuts, last electrical repair, port leaves
+.. ----------------------------------------------------------------------------
+
+==============
+Run route_05
+==============
+
+1. Changes
+==========
+
+``route_05`` rebuilt the base from the floorplan on, in a worktree of its own with its build folder outside the
+checkout. Synthesis was unchanged from ``route_04`` and was taken over from it by its content stamp. Its
+floorplan, placement and tree come from commit ``162b7d6`` and its third global route from commit ``f933e5e``.
+Its changes against ``route_04`` were these:
+
+- The M1 and M2 rails are joined by a V1 cut every 0.54 um instead of every 36 nm (``flow/pdn.tcl``).
+- The tree builder's dummy loads move with their driver when ``cts_repair.tcl`` moves a tree buffer to its
+  loads' centre.
+- At the end of global route, one more ``repair_design`` runs on the final global routes inside an
+  incremental route, and hold is repaired again where a corner reads under the flow's margin of 10 ps.
+
+Placement ended at +0.2 ps at SS, as in ``route_04``. The tree moved the same 125 buffers to their loads'
+centre and no dummy load now lies over 20 um from its driver (eight did in ``route_04``, worst 96.6 um). The
+repair after the tree inserted 14,682 hold buffers and ended at +23.2 ps at SS and +0.1 ps of hold at FF,
+within 0.1 ps of ``route_04``'s figures.
+
+2. Diagnosis on route_04
+========================
+
+The 223 pins over Liberty's 320 ps slew in ``signoff_04`` were already in the flow's own report after global
+route (``5_1_grt_timing.rpt``: 243 pins, worst ``place15548/A`` at 490.6 ps), so they were not a difference of
+extraction. The flow's ``repair_design`` runs ahead of its timing repair and the incremental route of both, and
+the nets it leaves behind grow after it. ``net16136`` (a ``BUFx2`` driving 20 loads in a 36 x 16 um box) read
+17.8 fF of wire at placement and 34.3 fF on its final global route, with 449.6 ps at ``place16136/A``;
+sign-off read 446.9 ps there. One more ``repair_design`` on ``route_04``'s ``5_1_grt.odb`` with the global
+routes' parasitics found 91 nets, inserted 137 buffers and resized 15 cells in under a minute, and left no pin
+over the limit (``place16136/A`` 58.9 ps).
+
+The worst clock pin of the project's tree check, ``clkload7/A`` at 244.1 ps at TT, is a dummy load of the tree
+builder. ``cts_repair.tcl`` had moved its driver ``clkbuf_7_55__f_core_clk_regs`` 97 um to the centre of its
+other loads and left the dummy load behind, so that the net held 52.8 fF and its leaf buffers saw 85 ps of
+input slew at SS. Eight dummy loads lay over 20 um from their driver in ``route_04``, none in ``route_05``.
+
+The port register skew of ``signoff_04`` (34 of 1,854 registers over 62.5 ps at SS) came from both ends of the
+register tree: the register port's read registers (``u_regs.small_data``, ``u_regs.irq``) 101.5 ps after the
+mean, behind the net of ``clkload7``, and entries of ``u_ccm_check`` 70.7 ps before it. The arrivals of the port
+registers at SS spread over 172 ps in two groups, about 20 ps before and 40 ps after the mean. On the global
+routes of ``route_04`` the same measure read 19 registers over and 112.9 ps. Moving each port register of the
+free register tree that lies over 45 ps from the mean to the leaf net within 30 um whose registers arrive
+nearest the mean (at least 10 ps nearer, fewer than 16 sinks) moved 118 registers and left 2 over, worst
+64.2 ps, on that database.
+
+The other tree pins over 60 ps at TT sit behind nets that the global router lengthens. ``clknet_5_26_0_core_clk``
+(a ``BUFx12`` driving two buffers 44 um apart) read 9.7 fF of wire with the clock wire model after the tree and
+30.0 fF on its global route, and ``clknet_6_52__leaf_core_clk`` read 8.5 and 26.7 fF. Larger tree buffers do
+not help: upsizing every tree buffer with a load over 58 ps on the global routes (41 buffers in two passes)
+took ``clkbuf_1_0_0_core_clk_regs/A`` from 114.6 to 99.4 ps at SS and ``clkbuf_6_52__f_core_clk/A`` from 149.9 to
+157.6 ps, so it was not taken. The detours were not removed in this run.
+
+3. First global route
+=====================
+
+The first global route of ``route_05`` ran the flow's repair and then the additions of commit ``162b7d6``.
+Its figures are given in the table below.
+
+==================================================  ===================================================
+Step                                                Result
+==================================================  ===================================================
+Flow's ``repair_design``                            648 slew and 64 capacitance violations, 1,517
+                                                    buffers in 645 nets (800 s)
+Flow's ``repair_timing``, hold margin 10 ps         258 setup endpoints, 217 resized; 1,307 hold
+                                                    endpoints, 489 hold buffers (1,976 s)
+After the flow's repair and reroute                 +35.1 ps at SS, hold +21.5 ps at SS and +3.9 ps at
+                                                    FF
+Last ``repair_design``                              67 nets, 106 buffers
+Port registers over 62.5 ps from their mean         72 of 1,849, worst 89.3 ps; 170 moved
+After the moves and reroute                         -14.6 ps at SS, hold -86.1 ps at SS and -81.7 ps at
+                                                    FF
+Hold repair                                         stopped with ``[ERROR EST-0104] inconsistent
+                                                    parasitics state``
+==================================================  ===================================================
+
+The stage wrote no database. The same sequence on ``route_04``'s ``5_1_grt.odb`` in a session of its own
+stopped with the same error in the hold repair, also with the moves inside an incremental route, while a hold
+repair after ``repair_design`` and an incremental route alone ran. The error follows the moved clock sinks.
+The moves also showed that the port register spread depends on the run: ``route_04``'s global routes had 19
+registers over the limit and ``route_05``'s 72, with the same synthesis and tree settings. The moves were
+taken out, and the port register skew stays open. The last ``repair_design`` lowered hold on ``route_04``'s
+database from +9.3 to +2.8 ps at FF, since sharper edges shorten the fast paths, and the flow's repair after
+global route therefore keeps a hold margin of 20 ps (``flow/grt_setup.tcl``), where the tree keeps 10 ps.
+
+4. Second global route
+======================
+
+The second global route kept the last ``repair_design`` and raised the hold margin of the flow's own repair
+after global route to 20 ps. The flow's repair found the same 648 slew violations and 258 setup endpoints,
+and then 11,536 hold endpoints under the margin. Its hold repair kept one scan input endpoint at -22.5 ps
+(``u_walker.u_roots.g_type[1].g_level[1].read_pointer[0]``) for all of its iterations, as the first global
+route's had for its first 1,300, while it inserted about one buffer an iteration elsewhere. After 5,930
+iterations and 4,415 hold buffers (1.7% of cell area) the run was stopped as not converging. The margin went
+back to 10 ps, and a hold repair at that margin follows the last ``repair_design`` instead (commit
+``f933e5e``).
+
+5. Third global route
+=====================
+
+The third global route, with the flow of commit ``f933e5e``, started from the same tree. Its flow repair found
+the same 648 slew violations as the first two. It had not ended when this record was written, so its figures
+are not known.
+
+6. Not run
+==========
+
+Detailed route, the final database and sign-off did not run on ``route_05``, so neither the router's memory
+with the sparse rail cuts nor the sign-off figures of these changes are known. The port register moves were
+taken out after EST-0104 and are not in the flow. The clock nets that the global router lengthens were found
+but not changed.
