@@ -200,6 +200,9 @@ corners, parasitics, slack,    slack 31 of 36 fails; electrical 7 of 13 open (pe
 clocks, electrical             row); clocks not ended after 46 minutes and stopped
 ``signoff_eco_r``: routing     shorts (0), opens (0 of 120,690 nets), inside the die and   SIGNOFF FAIL, 0 passed
                                top layers pass; rules stopped by the watchdog
+``signoff_eco_f``: bench,      bench 16 of 16 items (12 runs, each with ``+eco``),         SIGNOFF PARTIAL, 2
+coverage                       coverage 98.4% of lines and 95.6% of branches of the        passed
+                               patched RTL
 =============================  ==========================================================  ======================
 
 The verdict line of ``signoff_eco_c`` was the following, its one failure the two goals whose figures only
@@ -286,9 +289,8 @@ Passed only in stopped runs                  lock, size, placement, structure, g
                                              frozen ``design.json``
 Not judged                                   ``routing`` rules (stopped past 10.8 GB) and ``clocks`` (stopped
                                              unfinished)
-Not run                                      drc, bench, coverage, mutants and gatesim on the ECO revision,
-                                             macros, power, ir, sdc, constrained, exceptions, antenna (none in
-                                             the kit), rebuilt, levels, faults, record, and the goals that need
-                                             bench and placement figures
+Not run                                      drc, mutants and gatesim on the ECO revision, macros, power, ir,
+                                             sdc, constrained, exceptions, antenna (none in the kit), rebuilt,
+                                             levels, faults, record, and the goals that need placement figures
 One ``make`` invocation of ``eco-layout``    not run with the committed scripts (section 4.3)
 ===========================================  ===================================================================
