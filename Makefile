@@ -60,9 +60,15 @@ gds:
 # Every check in both modes at all corners on the routed result, then the
 # project's own checks on it, the clock tree on sign-off's parasitics of each
 # corner, the slack of the loops and port interfaces at SS, and the hand-off
-# views with their checks. Each runs even if an earlier one fails.
-RESULTS    = build/flow/results/asap7/hibiscus_oam/base
-OWN_CHECKS = check_vt_mix check_utilization check_clock_tree
+# views with their checks. The ECO revision follows: its patched copy and
+# design file (eco-src), its layout on the base's routed database (eco-gds),
+# its own sign-off configuration, and its own checks, the cells it added,
+# moved or resized and the shift through every chain of its netlist, then its
+# hand-off views. Each runs even if an earlier one fails, and one whose input
+# is missing fails.
+RESULTS     = build/flow/results/asap7/hibiscus_oam/base
+ECO_RESULTS = build/flow/results/asap7/hibiscus_oam/eco
+OWN_CHECKS  = check_vt_mix check_utilization check_clock_tree
 
 signoff: gds
 	status=0; \
@@ -75,6 +81,16 @@ signoff: gds
 	DB=$(RESULTS)/6_final.odb SPEF=build/signoff/full/parasitics/SS.spef OUT=build/signoff/paths.txt \
 	  openroad -no_init -exit -threads $(CORES) scripts/report_paths.tcl || status=1; \
 	$(MAKE) -C flow views VARIANT=base || status=1; \
+	$(MAKE) eco-src || status=1; \
+	$(MAKE) -C flow eco-gds || status=1; \
+	$(SIGNOFF) -D variant=eco -j 6 --out build/signoff/eco || status=1; \
+	mkdir -p build/signoff/eco_own; \
+	BASE_ODB=$(RESULTS)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_LIMIT=300 \
+	  openroad -no_init -exit -threads $(CORES) scripts/count_eco_cells.tcl > build/signoff/eco_own/count_eco_cells.log 2>&1 || status=1; \
+	cat build/signoff/eco_own/count_eco_cells.log; \
+	grep -q '^ECO CELLS PASS' build/signoff/eco_own/count_eco_cells.log || status=1; \
+	tclsh scripts/check_scan_shift.tcl $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.tsv build/signoff/eco_scan_shift || status=1; \
+	$(MAKE) -C flow views VARIANT=eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

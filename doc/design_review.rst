@@ -78,7 +78,7 @@ S5    serious   Clients of a port already down at enable    The change of ``CTRL
 3. ECO revision
 ===============
 
-The functional ECO of the B stepping, which starts a waiting LCK walk before every waiting AIS walk of its level
+The functional ECO, which starts a waiting LCK walk before every waiting AIS walk of its level
 and adds one LCK-pending flag per level on the frontier select path, was reviewed from the requirements, the
 block specification, the interface specification and the change description alone. The cases were worked
 through these documents cycle by cycle: an AIS and an LCK root of one level in each order, with and without

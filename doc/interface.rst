@@ -286,7 +286,7 @@ service comes before the roots of its level from the time the rebuild reaches it
 can therefore start before an older root of the other type, or after a newer one, depending on timing. This
 holds in both revisions.
 
-In the ECO revision (B stepping), an LCK root goes before every AIS root of its level, whatever their order
+In the ECO revision, an LCK root goes before every AIS root of its level, whatever their order
 of arrival, unless LCK roots are held by an LCK rebuild. Services already reached by a walk still come before
 new roots, and roots of one type keep their order of arrival. An LCK root waits from the cycle after it
 enters its root queue until the walker takes it or an LCK rebuild empties the queue. The level's LCK-pending

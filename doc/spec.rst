@@ -297,7 +297,7 @@ Edge   Event
 7.7 ECO revision
 ----------------
 
-The ECO revision (B stepping) changes the order of roots within a level. At the level that W0 serves, with
+The ECO revision changes the order of roots within a level. At the level that W0 serves, with
 the frontier queue of that level empty, W0 takes the LCK root head when the level's LCK-pending flag is set
 and LCK roots are not held by a rebuild, and otherwise the AIS root head. The base revision takes the older of
 the two heads. LCK roots held by an LCK rebuild do not hold back the AIS roots of their level. Roots of one

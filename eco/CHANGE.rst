@@ -9,7 +9,7 @@ hibiscus_oam functional ECO, LCK walks first within a level
 1. Change
 =========
 
-The B stepping of ``hibiscus_oam`` changes one choice of the walker. At each MEG level, a waiting LCK root
+The ECO revision of ``hibiscus_oam`` changes one choice of the walker. At each MEG level, a waiting LCK root
 now starts its walk before every waiting AIS root of that level. The base revision starts the roots of a level
 in their order of arrival, and it stays as it is. Both revisions are delivered: the base from the frozen RTL in
 ``rtl/``, the ECO revision from a patch in ``eco/`` applied to a copy of it and from a script on the routed

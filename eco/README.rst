@@ -9,7 +9,7 @@ hibiscus_oam ECO revision, patches and runs
 1. Contents
 ===========
 
-The functional ECO of the B stepping (LCK walks ahead of AIS walks within a level) is kept as two patches
+The functional ECO (LCK walks ahead of AIS walks within a level) is kept as two patches
 against the frozen sources. Make applies them to a copy, so ``rtl/`` and ``tb/`` stay as frozen and the base
 database rebuilds from them. The change is described in ``CHANGE.rst``. The files are listed in the table
 below.

@@ -16,7 +16,7 @@ index 4cb63b9..085466c 100644
    bit           run_started          = 1'b0;
    bit           verbose              = 1'b0;
  
-+  // Revision under test: +eco expects the B stepping, whose LCK roots go ahead of the AIS roots of
++  // Revision under test: +eco expects the ECO revision, whose LCK roots go ahead of the AIS roots of
 +  // their level, and the base revision serves the roots of a level in arrival order
 +  bit           eco_revision         = 1'b0;
 +
