@@ -20,6 +20,8 @@ checks on its routed database (``runs/route_03.rst``). Those of ``route_04`` at 
 and those of ``signoff_04`` are the whole sign-off run's on its routed database (``runs/route_04.rst``).
 Those of ``eco_03`` and ``eco_04`` are sign-off's timing checks on the ECO revision's database, run alone,
 and their DRC is the ECO router's markers (``runs/eco_03.rst``, ``runs/eco_04.rst``).
+Those of ``route_05`` are the flow's at global route: the first stopped in its hold repair after the port
+register moves, the second in a hold repair at a 20 ps margin that did not converge (``runs/route_05.rst``).
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -39,6 +41,9 @@ signoff_03  sign-off of route_03    -23.7     -92.3       -6.3    8             
 route_04    global route            +35.3     0.0         +9.3    none              n/a     n/a
 route_04    GDS                     n/a       n/a         n/a     none              0       18,108
 signoff_04  sign-off of route_04    +21.9     0.0         +1.0    none              0       18,108
+route_05    global route, stopped   -14.6     -14.6       -86.1   none              n/a     n/a
+route_05    global route, stopped   n/a       n/a         n/a     none              n/a     n/a
+route_05    global route            +20.9     0.0         +10.0   none              n/a     n/a
 eco_03      ECO on route_03, GDS    -24.0     -92.0       -29.8   n/a               0       n/a
 eco_04      ECO on route_04, GDS    -48.8     -148.0      -24.5   n/a               0       18,106
 ==========  ======================  ========  ==========  ======  ================  ======  ==========

@@ -105,9 +105,28 @@ back to 10 ps, and a hold repair at that margin follows the last ``repair_design
 5. Third global route
 =====================
 
-The third global route, with the flow of commit ``f933e5e``, started from the same tree. Its flow repair found
-the same 648 slew violations as the first two. It had not ended when this record was written, so its figures
-are not known.
+The third global route ran the flow of commit ``f933e5e`` on the same tree, in 1 h 9 min with a peak of 4.7 GB.
+The flow's own repair gave the same figures as in the first global route, and the additions at its end took
+4 minutes. The steps are given in the table below, with the flow's figures after each.
+
+==================================================  ===================================================
+Step                                                Result
+==================================================  ===================================================
+Global route                                        no overflow (M2 59.8%, M3 54.5%, M4 50.2% used)
+Flow's ``repair_design``                            648 slew violations, 1,517 buffers in 645 nets
+Flow's ``repair_timing``, hold margin 10 ps         258 setup endpoints; 1,307 hold endpoints, 489
+                                                    hold buffers
+After the flow's repair and reroute                 +35.1 ps at SS, hold +21.5 ps at SS and +3.9 ps at
+                                                    FF
+Last ``repair_design`` and reroute                  67 nets, 106 buffers, 3 resized; +20.9 ps at SS,
+                                                    hold +15.7 ps at SS and -24.7 ps at FF
+Last hold repair and reroute                        19 endpoints, 21 hold buffers; +20.9 ps at SS, hold
+                                                    +21.5 ps at SS and +10.0 ps at FF
+Report after global route                           no pin over the slew or capacitance limit
+==================================================  ===================================================
+
+The last ``repair_design`` found 67 nets over the limit where ``route_04``'s database had 91, and cost 14.2 ps
+of setup at SS. Detailed route started from this database at 17:59 on 6 threads.
 
 6. Not run
 ==========
