@@ -126,12 +126,21 @@ Report after global route                           no pin over the slew or capa
 ==================================================  ===================================================
 
 The last ``repair_design`` found 67 nets over the limit where ``route_04``'s database had 91, and cost 14.2 ps
-of setup at SS. Detailed route started from this database at 17:59 on 6 threads.
+of setup at SS.
 
-6. Not run
+6. Detailed route
+=================
+
+Detailed route started from this database on 6 threads. Its first pass took 28 minutes and left 52,320
+markers (13,458 of them M2 end-of-line keep-outs), with a peak of 33.0 GB by the router's own count and
+34.7 GB resident at the start of the second pass. The first pass of ``route_03``, with the dense rail cuts,
+had peaked at 43.6 GB, and 29.6 GB with no M1 to M2 rail cut at all (section 3 of ``runs/route_04.rst``).
+The route had not ended when this record was written.
+
+7. Not run
 ==========
 
-Detailed route, the final database and sign-off did not run on ``route_05``, so neither the router's memory
-with the sparse rail cuts nor the sign-off figures of these changes are known. The port register moves were
+The end of detailed route, the final database and sign-off had not run on ``route_05`` when this record was
+written, so the router's whole-run peak and the sign-off figures of these changes are not known. The port register moves were
 taken out after EST-0104 and are not in the flow. The clock nets that the global router lengthens were found
 but not changed.
