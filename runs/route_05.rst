@@ -135,7 +135,8 @@ Detailed route started from this database on 6 threads. Its first pass took 28 m
 markers (13,458 of them M2 end-of-line keep-outs), with a peak of 33.0 GB by the router's own count and
 34.7 GB resident at the start of the second pass. The first pass of ``route_03``, with the dense rail cuts,
 had peaked at 43.6 GB, and 29.6 GB with no M1 to M2 rail cut at all (section 3 of ``runs/route_04.rst``).
-The route had not ended when this record was written.
+The second and third passes left 11,582 and 9,189 markers, and the resident memory stayed under 35.8 GB
+through them. The route had not ended when this record was written.
 
 7. Not run
 ==========
