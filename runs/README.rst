@@ -44,6 +44,7 @@ signoff_04  sign-off of route_04    +21.9     0.0         +1.0    none          
 route_05    global route, stopped   -14.6     -14.6       -86.1   none              n/a     n/a
 route_05    global route, stopped   n/a       n/a         n/a     none              n/a     n/a
 route_05    global route            +20.9     0.0         +10.0   none              n/a     n/a
+route_05    detailed route          n/a       n/a         n/a     none              0       n/a
 eco_03      ECO on route_03, GDS    -24.0     -92.0       -29.8   n/a               0       n/a
 eco_04      ECO on route_04, GDS    -48.8     -148.0      -24.5   n/a               0       18,106
 ==========  ======================  ========  ==========  ======  ================  ======  ==========

@@ -135,13 +135,14 @@ Detailed route started from this database on 6 threads. Its first pass took 28 m
 markers (13,458 of them M2 end-of-line keep-outs), with a peak of 33.0 GB by the router's own count and
 34.7 GB resident at the start of the second pass. The first pass of ``route_03``, with the dense rail cuts,
 had peaked at 43.6 GB, and 29.6 GB with no M1 to M2 rail cut at all (section 3 of ``runs/route_04.rst``).
-The second and third passes left 11,582 and 9,189 markers, and the resident memory stayed under 35.8 GB
-through them. The route had not ended when this record was written.
+The later passes left 11,582, 9,189, 391, 20, 1 and 0 markers. The whole detailed route took 1 h 44 min and
+peaked at 35.9 GB (``route_04``: 1 h 52 min and 47.5 GB with the dense cuts), on a machine without swap, and
+left no marker.
 
 7. Not run
 ==========
 
-The end of detailed route, the final database and sign-off had not run on ``route_05`` when this record was
-written, so the router's whole-run peak and the sign-off figures of these changes are not known. The port register moves were
+The final database and sign-off had not run on ``route_05`` when this record was written, so the sign-off
+figures of these changes are not known. The port register moves were
 taken out after EST-0104 and are not in the flow. The clock nets that the global router lengthens were found
 but not changed.
