@@ -139,10 +139,32 @@ The later passes left 11,582, 9,189, 391, 20, 1 and 0 markers. The whole detaile
 peaked at 35.9 GB (``route_04``: 1 h 52 min and 47.5 GB with the dense cuts), on a machine without swap, and
 left no marker.
 
-7. Not run
+7. Final database
+=================
+
+The final database and the flow's extraction were written after the route. Sign-off had not run when this
+record was written. The flow's extraction equalled sign-off's on ``route_02`` and ``route_03``, and an
+OpenROAD session of its own read it with the functional SDC, one corner at a time, as given in the table
+below. These are the project's own readings, not sign-off's.
+
+=========================  ==================  ==================
+Figure                     ``route_05``        ``signoff_04``
+=========================  ==================  ==================
+Setup WNS at SS            +16.6 ps            +21.9 ps
+Hold WNS at SS             +12.2 ps            +16.8 ps
+Hold WNS at FF             -1.8 ps             +1.0 ps
+Pins over 320 ps at SS     65, worst 358.9 ps  223, worst 462.6 ps
+Pins over 320 ps at FF     19                  98
+=========================  ==================  ==================
+
+The last ``repair_design`` took the slew misses from 223 to 65 pins and the worst from 462.6 to 358.9 ps; the
+rest lie on nets whose detailed routes are longer than their global routes, among them the scan enable
+inputs of ``u_defect`` and ``u_walk_expand`` rows. Hold at FF reads 11.8 ps below the flow's figure after
+global route, more than the 8.3 ps of ``route_04``, and misses by 1.8 ps.
+
+8. Not run
 ==========
 
-The final database and sign-off had not run on ``route_05`` when this record was written, so the sign-off
-figures of these changes are not known. The port register moves were
+Sign-off, the project's own checks and the ECO revision did not run on ``route_05``. The port register moves were
 taken out after EST-0104 and are not in the flow. The clock nets that the global router lengthens were found
 but not changed.
