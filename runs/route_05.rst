@@ -159,7 +159,7 @@ Pins over 320 ps at FF     19                  98
 
 The last ``repair_design`` took the slew misses from 223 to 65 pins and the worst from 462.6 to 358.9 ps; the
 rest lie on nets whose detailed routes are longer than their global routes, among them the scan enable
-inputs of ``u_defect`` and ``u_walk_expand`` rows. Hold at FF reads 11.8 ps below the flow's figure after
+inputs of rows of ``u_svc_arb.u_defect`` and ``u_walker.u_expand``. Hold at FF reads 11.8 ps below the flow's figure after
 global route, more than the 8.3 ps of ``route_04``, and misses by 1.8 ps.
 
 8. Not run
