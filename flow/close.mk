@@ -6,8 +6,10 @@
 #   make -C flow close         repairs on 5_route.odb, routed again: 5_4_close.*
 # The final step (make -C flow final) reads 5_4_close.odb as its filled
 # database, so the final database, its extraction, reports and GDS are the
-# closed ones. close.tcl runs once for each step (repair, route, finish); the
-# steps hand over their database in the objects folder.
+# closed ones. close.tcl runs once for each step (extract, repair, route,
+# finish); the steps hand over their database in the objects folder. The
+# extraction has a session of its own, since it drops the router's patches
+# from every wire of the session's database (see close.tcl).
 #
 # CLOSE_ROUTE = windows routes the cleared nets in windows whose guides
 # cover at most CLOSE_COVER_PCT of the die, one router session each, with
@@ -60,6 +62,7 @@ $(RESULTS)/$(CLOSE_OUT).odb: $(STAMPS)/close $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/$(CLOSE_OUT).odb $(RESULTS)/$(CLOSE_OUT)_round*.odb $(REPORTS)/$(CLOSE_OUT)*.rpt
 	input=$(RESULTS)/5_route.odb; \
 	for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
+	  $(CLOSE_RUN) CLOSE_STEP=extract CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_extract run || exit 1; \
 	  $(CLOSE_RUN) CLOSE_STEP=repair CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_repair run || exit 1; \
 	  $(CLOSE_ROUTE_STEPS) \
 	  $(CLOSE_RUN) CLOSE_STEP=finish RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_finish run || exit 1; \

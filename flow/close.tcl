@@ -4,6 +4,7 @@
 
 # Run by close.mk through the flow's 'run' target, so that the flow's
 # settings are in the environment, once for each step in CLOSE_STEP:
+#   extract   the round's parasitics from its input database (no database out)
 #   repair    repairs, legalization, incremental global route, first windows
 #   die       detailed route of the cleared nets over the whole die
 #   window    detailed route of window CLOSE_WINDOW, one router run a session
@@ -37,14 +38,25 @@ proc read_timing_libraries {} {
 # The platform's extraction rules with the cut resistances of layer_rc.tcl,
 # as in the flow's final report; on route_03 this wrote the same SPEF as
 # sign-off's SS extraction. ASAP7 has one rule set, which serves both
-# corners, and each corner reads it on its own, as sign-off does. Port
-# budgets count from the mean clock arrival, which needs the tree's
-# parasitics, so the constraints are read after them.
-proc extract_and_constrain {spef} {
+# corners, and each corner reads it on its own, as sign-off does.
+#
+# The extraction orders every net's wire again and drops the router's patch
+# rectangles (on route_05's database: 235,267 patches before, none after).
+# A session that extracts therefore never writes the database afterwards:
+# the repairs read the SPEF of an extract step of their own, and the finish
+# step writes its database before it extracts. Without this, close_05's
+# database lost all but 1,556 patches, and sign-off's DRC found 30,245
+# V1.M2.EN.2 enclosures and its LVS missing M2 shapes.
+proc extract {spef} {
     source $::env(LAYER_PARASITICS_FILE)
     define_process_corner -ext_model_index 0 X
     log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
     log_cmd write_spef $spef
+}
+
+# Port budgets count from the mean clock arrival, which needs the tree's
+# parasitics, so the constraints are read after them.
+proc constrain {spef} {
     foreach corner $::env(CORNERS) {
         log_cmd read_spef -corner $corner $spef
     }
@@ -255,16 +267,27 @@ proc write_windows {nets} {
 # Step repair: database and figures before
 # ----------------------------------------------------------------------------
 
-if {$step eq "repair"} {
+# The routed database, or the closed one of the round before
+set input $results/5_route.odb
+if {[info exists ::env(CLOSE_INPUT)] && $::env(CLOSE_INPUT) ne ""} {
+    set input $::env(CLOSE_INPUT)
+}
+
+# Step extract: the round's parasitics, in a session that writes no database
+if {$step eq "extract"} {
     foreach file [glob -nocomplain $work.*] {
         file delete $file
     }
-    read_timing_libraries
-    # The routed database, or the closed one of the round before
-    set input $results/5_route.odb
-    if {[info exists ::env(CLOSE_INPUT)] && $::env(CLOSE_INPUT) ne ""} {
-        set input $::env(CLOSE_INPUT)
+    log_cmd read_db $input
+    extract $work.before.spef
+    puts "close: extracted ([elapsed])"
+}
+
+if {$step eq "repair"} {
+    if {![file exists $work.before.spef]} {
+        error "close: no extraction of $input (step extract)"
     }
+    read_timing_libraries
     log_cmd read_db $input
     set block [ord::get_db_block]
 
@@ -272,7 +295,7 @@ if {$step eq "repair"} {
     # repairs of route_05's first closing run used HB1xp67 delay cells as
     # slew and wire buffers (859 ps of slew behind one)
     log_cmd set_dont_use $::env(DONT_USE_CELLS)
-    extract_and_constrain $work.before.spef
+    constrain $work.before.spef
     note before [figures before]
 
     # What each repair changes is found against this record of the cells,
@@ -578,18 +601,18 @@ proc balance_port_registers {} {
 }
 
 # Sign-off holds the clock pins of registers and macros to 60 ps of slew
-# at the typical corner. A leaf net whose far sinks exceed
-# CLOSE_CLOCK_SLEW_PS at the slow corner (route_05: 120 ps at SS and 112 ps
-# at TT on two registers of one leaf behind a u_regs clock gate) gets a
-# CLOSE_CLOCK_SLEW_BUFFER midway from its driver to those sinks, which then
-# hang on the buffer alone.
+# at the typical corner, and the SDC's clock transition limit holds every
+# pin of the tree to it (scripts/check_clock_tree.tcl). A clock net whose far
+# loads exceed CLOSE_CLOCK_SLEW_PS at the slow corner gets a
+# CLOSE_CLOCK_SLEW_BUFFER midway from its driver to those loads, which then
+# hang on the buffer alone: leaf nets (route_05: 120 ps at SS and 112 ps at
+# TT on two registers of one leaf behind a u_regs clock gate) and, since
+# close_05 read 18 tree buffer inputs over 60 ps at TT (worst 105.7 ps at
+# clkbuf_7_29__f/A), the tree's own buffer, inverter and gate inputs too.
 proc repair_clock_pin_slew {} {
     set bound $::env(CLOSE_CLOCK_SLEW_PS)
     set failing [dict create]
     foreach inst [$::block getInsts] {
-        if {![regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} {
-            continue
-        }
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
                 continue
@@ -604,6 +627,10 @@ proc repair_clock_pin_slew {} {
     set split 0
     dict for {net_name pins} $failing {
         set net [$::block findNet $net_name]
+        if {[$net getFirstOutput] eq "NULL"} {
+            puts "close: clock net $net_name has no driving cell, left as it is"
+            continue
+        }
         lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
         set x 0.0
         set y 0.0
@@ -825,6 +852,48 @@ if {$step eq "die"} {
 # Step window: detailed route of one window
 # ----------------------------------------------------------------------------
 
+# The router's patch rectangles of a wire, as {layer x_low y_low x_high
+# y_high} lists. The path iterator leaves them out, so they are read from the
+# wire's own code: a RECT (opcode 14 under the mask 31) holds four offsets
+# from the point before it, on the layer of that point, and the decoder
+# gives the point and layer at its k-th RECT.
+proc patches {wire} {
+    set offsets {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+            incr index 3
+        }
+    }
+    if {[llength $offsets] == 0} {
+        return {}
+    }
+    set rects {}
+    $::decoder begin $wire
+    set count 0
+    while {1} {
+        set opcode [$::decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode == $::odb::dbWireDecoder_RECT} {
+            lassign [$::decoder getPoint] x y
+            lassign [lindex $offsets $count] x_low y_low x_high y_high
+            lappend rects [list [$::decoder getLayer] [expr {$x + $x_low}] [expr {$y + $y_low}] \
+                [expr {$x + $x_high}] [expr {$y + $y_high}]]
+            incr count
+        }
+    }
+    if {$count != [llength $offsets]} {
+        error "close: [[$wire getNet] getName]: the decoder gave $count patches, the wire's code [llength $offsets]"
+    }
+    return $rects
+}
+
+# A held net's wire, patches too, becomes special wiring, which the router
+# keeps as it is; its guides are kept aside
 proc hold {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -844,6 +913,10 @@ proc hold {net} {
                     odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
                 }
             }
+        }
+        foreach rect [patches $wire] {
+            odb::dbSBox_create $swire {*}$rect NONE
+            incr ::held_patches
         }
         odb::dbWire_detach $wire
     }
@@ -901,6 +974,8 @@ if {$step eq "window"} {
     set path_itr   [odb::dbWirePathItr]
     set path       [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
+    set decoder    [odb::dbWireDecoder]
+    set held_patches 0
     set held {}
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $routed [$net getName]]} {
@@ -929,6 +1004,7 @@ if {$step eq "window"} {
     puts [format "close: window %d, (%.1f %.1f) to (%.1f %.1f) um, %d nets, %d held" $::env(CLOSE_WINDOW) \
         [expr {$x_origin / 1000.0}] [expr {$y_origin / 1000.0}] [expr {$x_end / 1000.0}] [expr {$y_end / 1000.0}] \
         [llength $names] [llength $held]]
+    puts "close: $held_patches patch rectangles held with them"
 
     # The router can stop inside a window with an error of its own (route_05,
     # second pass: vector<bool>::_M_fill_insert in a late iteration), before
@@ -1073,7 +1149,10 @@ if {$step eq "finish"} {
     global_connect
     check_placement
 
-    extract_and_constrain $results/$out.spef
+    # Written before the extraction, which drops the router's patches
+    log_cmd write_db $results/$out.odb
+    extract $results/$out.spef
+    constrain $results/$out.spef
     set after [figures after]
 
     set notes [dict create]
@@ -1111,6 +1190,5 @@ if {$step eq "finish"} {
     report_checks -path_delay min -scenes slow -group_path_count 5 -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -scenes slow -violators -digits 1 >> $report
 
-    log_cmd write_db $results/$out.odb
     puts "close: done ([elapsed])"
 }
