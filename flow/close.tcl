@@ -15,6 +15,7 @@
 # through OBJECTS_DIR.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/wire_patches.tcl
 
 set step    $::env(CLOSE_STEP)
 set results $::env(RESULTS_DIR)
@@ -852,46 +853,6 @@ if {$step eq "die"} {
 # Step window: detailed route of one window
 # ----------------------------------------------------------------------------
 
-# The router's patch rectangles of a wire, as {layer x_low y_low x_high
-# y_high} lists. The path iterator leaves them out, so they are read from the
-# wire's own code: a RECT (opcode 14 under the mask 31) holds four offsets
-# from the point before it, on the layer of that point, and the decoder
-# gives the point and layer at its k-th RECT.
-proc patches {wire} {
-    set offsets {}
-    set length [$wire length]
-    for {set index 0} {$index < $length} {incr index} {
-        if {([$wire getOpcode $index] & 31) == 14} {
-            lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-            incr index 3
-        }
-    }
-    if {[llength $offsets] == 0} {
-        return {}
-    }
-    set rects {}
-    $::decoder begin $wire
-    set count 0
-    while {1} {
-        set opcode [$::decoder next]
-        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$opcode == $::odb::dbWireDecoder_RECT} {
-            lassign [$::decoder getPoint] x y
-            lassign [lindex $offsets $count] x_low y_low x_high y_high
-            lappend rects [list [$::decoder getLayer] [expr {$x + $x_low}] [expr {$y + $y_low}] \
-                [expr {$x + $x_high}] [expr {$y + $y_high}]]
-            incr count
-        }
-    }
-    if {$count != [llength $offsets]} {
-        error "close: [[$wire getNet] getName]: the decoder gave $count patches, the wire's code [llength $offsets]"
-    }
-    return $rects
-}
-
 # A held net's wire, patches too, becomes special wiring, which the router
 # keeps as it is; its guides are kept aside
 proc hold {net} {
@@ -974,7 +935,6 @@ if {$step eq "window"} {
     set path_itr   [odb::dbWirePathItr]
     set path       [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
-    set decoder    [odb::dbWireDecoder]
     set held_patches 0
     set held {}
     foreach net [$block getNets] {

@@ -124,7 +124,7 @@ ECO_RUN    = $(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_COR
 eco-layout: $(ECO_RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/6_1_fill.odb: $(BASE)/6_final.odb $(BASE)/6_final.spef $(BASE)/scan_chains.tsv $(ECO_JSON) $(FLOW_DIR)/eco_patch.py \
-                             $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_finish.tcl grt_setup.tcl)
+                             $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_finish.tcl wire_patches.tcl grt_setup.tcl)
 	rm -rf $(ECO_WORK)/proof $(ECO_WORK)/final_proof $(ECO_WORK)/placed.odb $(ECO_WORK)/route_in.def \
 	  $(ECO_WORK)/route_out.def $(ECO_WORK)/route_pass*.def $(ECO_WORK)/routed_pass*.txt $(ECO_WORK)/route_drc*.rpt \
 	  $(ECO_WORK)/estimate_*.spef $(ECO_WORK)/timing_*.spef $@

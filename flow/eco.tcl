@@ -12,6 +12,7 @@
 # or resized.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/wire_patches.tcl
 
 set base    $::env(ECO_BASE)
 set work    $::env(ECO_WORK)
@@ -1300,6 +1301,7 @@ puts [format "eco: route window (%.1f %.1f) to (%.1f %.1f) um" \
 
 set held 0
 set shapes 0
+set patches_held 0
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} {
@@ -1323,9 +1325,19 @@ foreach net [$block getNets] {
             incr shapes
         }
     }
+    # The router's patches go with the wire (wire_patches.tcl)
+    foreach rect [patches $wire] {
+        lassign $rect layer x0 y0 x1 y1
+        if {$x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1} {
+            continue
+        }
+        odb::dbSBox_create $swire {*}$rect NONE
+        incr shapes
+        incr patches_held
+    }
     odb::dbWire_destroy $wire
     $net setSpecial
     incr held
 }
 write_def $work/route_in.def
-puts "eco: $held nets held, $shapes special shapes in the window, in route_in.def ([elapsed])"
+puts "eco: $held nets held, $shapes special shapes in the window ($patches_held of them patches), in route_in.def ([elapsed])"
