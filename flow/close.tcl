@@ -279,6 +279,8 @@ if {$step eq "extract"} {
     foreach file [glob -nocomplain $work.*] {
         file delete $file
     }
+    # The layer resistances of the extraction need the libraries' units
+    read_timing_libraries
     log_cmd read_db $input
     extract $work.before.spef
     puts "close: extracted ([elapsed])"
