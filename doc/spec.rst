@@ -479,8 +479,15 @@ registers of ``u_regs`` 60 to 78 ps late). The closing stage after detailed rout
 arrivals on the extracted routes at SS and brings each port register more than 45 ps from the mean nearer to it.
 A late register of the free tree moves to the leaf net within 40 um whose sinks arrive nearest the mean, or, with
 no such leaf and still beyond 62.5 ps, up one level onto the input net of its leaf buffer; early registers get a
-``BUFx4`` on their clock pins, shared by those of one leaf. The same stage splits a leaf net whose register or
-macro clock pins exceed 52 ps at SS, which stands for 60 ps at TT, by a ``BUFx8`` midway to the failing pins.
+``BUFx4`` on their clock pins, shared by those of one leaf. The same stage splits a clock net whose loads exceed 52 ps at SS, which stands for 60 ps at TT, by a ``BUFx8``
+midway to the failing pins: leaf nets at register and macro clock pins, and trunk nets at the inputs of the tree's
+own buffers, which the SDC's clock transition limit of 60 ps also covers (``close_05`` left 18 of them over it at
+TT, worst 105.7 ps).
+
+The closing stage extracts each round's input in a session that writes no database: OpenRCX orders every wire again
+and drops the router's patch rectangles on the way (``route_05``'s database: 235,267 patches before its
+extraction, none after), and a database written after it fails the kit's enclosure rules at the first via layer.
+Its router sessions hold every other net's wire, patches included, as special wiring.
 
 11. Floorplan
 =============

@@ -298,6 +298,9 @@ if {$step eq "repair"} {
     # repairs of route_05's first closing run used HB1xp67 delay cells as
     # slew and wire buffers (859 ps of slew behind one)
     log_cmd set_dont_use $::env(DONT_USE_CELLS)
+    # The flow's wire and via resistances, which the resizer's estimates of
+    # changed nets need (RSZ-0089 without them)
+    source $::env(LAYER_PARASITICS_FILE)
     constrain $work.before.spef
     note before [figures before]
 
