@@ -28,7 +28,7 @@ CLOSE_ROUTE            ?= windows
 CLOSE_COVER_PCT        ?= 40
 CLOSE_ROUTE_ITERATIONS ?= 4
 CLOSE_PASSES           ?= 4
-CLOSE_ROUNDS           ?= 2
+CLOSE_ROUNDS           ?= 1
 
 CLOSE_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES) \
             CLOSE_OUT=$(CLOSE_OUT) \
@@ -55,9 +55,12 @@ CLOSE_ROUTE_STEPS = for pass in $$(seq 1 $(CLOSE_PASSES)); do \
 endif
 
 # CLOSE_ROUNDS rounds: the repairs of a round time the nets that they change
-# without wire, so the next round repairs again on their extraction (in the
+# without wire, so a further round repairs again on their extraction (in the
 # single round of close_05, 30 test enable pins behind one new buffer were over
-# the slew limit after routing). Each round keeps its database and report.
+# the slew limit after routing, when the repair session had no wire
+# resistance). Each round keeps its database and report. One round is the
+# default: a round of close_06 took about two hours, and its second round was
+# stopped unrun (runs/close_06.rst).
 $(RESULTS)/$(CLOSE_OUT).odb: $(STAMPS)/close $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/$(CLOSE_OUT).odb $(RESULTS)/$(CLOSE_OUT)_round*.odb $(REPORTS)/$(CLOSE_OUT)*.rpt
 	input=$(RESULTS)/5_route.odb; \
