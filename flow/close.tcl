@@ -1026,6 +1026,9 @@ if {$step eq "plan"} {
     log_cmd read_db $work.route.odb
     set block [ord::get_db_block]
     grid_setup
+    set path_itr   [odb::dbWirePathItr]
+    set path       [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
     set names {}
     if {[file exists $work.markers]} {
         set channel [open $work.markers]
@@ -1053,6 +1056,72 @@ if {$step eq "plan"} {
     puts "close: pass $::env(CLOSE_PASS) left markers on [llength $nets] nets"
     if {$::env(CLOSE_PASS) >= $::env(CLOSE_PASSES)} {
         set nets {}
+    }
+
+    # From pass CLOSE_NEIGHBOUR_PASS on, the nets whose wires come within
+    # CLOSE_NEIGHBOUR_UM of a marker are routed again too, if their pins lie
+    # within CLOSE_NEIGHBOUR_SPAN_UM of it: in close_06 the same 22 nets kept
+    # their markers through passes 3 and 4, in the dense u_walker clock gate
+    # group near (138, 78) um, since the held wires beside them could not move.
+    # The markers are read from the reports of the pass's own windows.
+    if {[llength $nets] && $::env(CLOSE_PASS) >= $::env(CLOSE_NEIGHBOUR_PASS)} {
+        set scale  [$block getDbUnitsPerMicron]
+        set margin [expr {round($::env(CLOSE_NEIGHBOUR_UM) * $scale)}]
+        set span   [expr {round($::env(CLOSE_NEIGHBOUR_SPAN_UM) * $scale)}]
+        set channel [open $work.windows.count]
+        set count [string trim [read $channel]]
+        close $channel
+        set boxes {}
+        for {set window 0} {$window < $count} {incr window} {
+            if {![file exists $work.route_$window.rpt]} {
+                continue
+            }
+            set channel [open $work.route_$window.rpt]
+            foreach line [split [read $channel] \n] {
+                if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+                    lappend boxes [list [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] \
+                        [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]]
+                }
+            }
+            close $channel
+        }
+        if {![llength $boxes]} {
+            error "close: pass $::env(CLOSE_PASS) named nets at markers, but its reports give no marker box"
+        }
+        set neighbours 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL" || $net in $nets} {
+                continue
+            }
+            set pin_box [$net getTermBBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$pin_box xMin] < $x0 - $span || [$pin_box xMax] > $x1 + $span ||
+                    [$pin_box yMin] < $y0 - $span || [$pin_box yMax] > $y1 + $span} {
+                    continue
+                }
+                # A shape of the wire itself within the margin
+                set near 0
+                $path_itr begin [$net getWire]
+                while {!$near && [$path_itr getNextPath $path]} {
+                    while {[$path_itr getNextShape $path_shape]} {
+                        set shape [odb::dbWirePathShape_shape_get $path_shape]
+                        if {[$shape xMax] >= $x0 - $margin && [$shape xMin] <= $x1 + $margin &&
+                            [$shape yMax] >= $y0 - $margin && [$shape yMin] <= $y1 + $margin} {
+                            set near 1
+                            break
+                        }
+                    }
+                }
+                if {$near} {
+                    lappend nets $net
+                    incr neighbours
+                    break
+                }
+            }
+        }
+        puts "close: [llength $boxes] markers, $neighbours more nets near them routed again"
+        note neighbours_$::env(CLOSE_PASS) $neighbours
     }
 
     # Guides only on the signal layers (MIN_ROUTING_LAYER to
