@@ -27,7 +27,7 @@ CLOSE_WORK = $(BUILD)/objects/asap7/hibiscus_oam/base/$(CLOSE_OUT)
 CLOSE_ROUTE            ?= windows
 CLOSE_COVER_PCT        ?= 40
 CLOSE_ROUTE_ITERATIONS ?= 4
-CLOSE_PASSES           ?= 4
+CLOSE_PASSES           ?= 6
 CLOSE_ROUNDS           ?= 1
 
 # From pass CLOSE_NEIGHBOUR_PASS on, nets whose wires come within

@@ -1017,8 +1017,10 @@ if {$step eq "window"} {
 
 # Markers that a window leaves lie mostly against held wires, which the
 # router can't move. Every net that a marker names loses its wire and is
-# routed again in the next pass, with its neighbours free, up to
-# CLOSE_PASSES passes in all (close_05 left 2 markers after three). Its
+# routed again in the next pass, with the other nets of its markers free, up
+# to CLOSE_PASSES passes in all (close_05 left 2 markers after three; close_06
+# left 6 after four, 6 after five with the neighbour rule below, none after
+# six). Its
 # guides are then its pins' box, two gcells wider, on every signal layer:
 # the base's guides no longer match every pin, and the global router does
 # not take up a net whose wire alone was removed.
