@@ -479,10 +479,13 @@ registers of ``u_regs`` 60 to 78 ps late). The closing stage after detailed rout
 arrivals on the extracted routes at SS and brings each port register more than 45 ps from the mean nearer to it.
 A late register of the free tree moves to the leaf net within 40 um whose sinks arrive nearest the mean, or, with
 no such leaf and still beyond 62.5 ps, up one level onto the input net of its leaf buffer; early registers get a
-``BUFx4`` on their clock pins, shared by those of one leaf. The same stage splits a clock net whose loads exceed 52 ps at SS, which stands for 60 ps at TT, by a ``BUFx8``
-midway to the failing pins: leaf nets at register and macro clock pins, and trunk nets at the inputs of the tree's
-own buffers, which the SDC's clock transition limit of 60 ps also covers (``close_05`` left 18 of them over it at
-TT, worst 105.7 ps).
+``BUFx4`` on their clock pins, shared by those of one leaf. The same stage splits a leaf net whose register or macro clock pins exceed 52 ps at SS, which stands for 60 ps
+at TT, by a ``BUFx8`` midway to the failing pins. The SDC's clock transition limit of 60 ps also covers the inputs
+of the tree's own buffers (``close_05`` left 18 of them over it at TT, worst 105.7 ps). Splitting those trunk nets
+in the same way after routing (``CLOSE_CLOCK_SLEW_TREE``) put a ``BUFx8`` between the root buffer of the register
+tree and one of its two halves in ``close_06``, and the repairs, which time the new nets without wire until the next
+extraction, did not see what that moved: setup fell to -49.3 ps at SS and hold to -33.1 ps at FF. It is therefore
+off, and the trunk slew stays open.
 
 The closing stage extracts each round's input in a session that writes no database: OpenRCX orders every wire again
 and drops the router's patch rectangles on the way (``route_05``'s database: 235,267 patches before its

@@ -30,6 +30,10 @@ CLOSE_ROUTE_ITERATIONS ?= 4
 CLOSE_PASSES           ?= 6
 CLOSE_ROUNDS           ?= 1
 
+# CLOSE_CLOCK_SLEW_TREE = 1 repairs the clock slew at the tree's own buffer
+# inputs as well as at register and macro clock pins (close.tcl)
+CLOSE_CLOCK_SLEW_TREE   ?= 0
+
 # From pass CLOSE_NEIGHBOUR_PASS on, nets whose wires come within
 # CLOSE_NEIGHBOUR_UM of a marker of the pass before, with their pins within
 # CLOSE_NEIGHBOUR_SPAN_UM of it, are routed again with the nets it names
@@ -41,6 +45,7 @@ CLOSE_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES)
             CLOSE_OUT=$(CLOSE_OUT) \
             CLOSE_COVER_PCT=$(CLOSE_COVER_PCT) CLOSE_ROUTE_ITERATIONS=$(CLOSE_ROUTE_ITERATIONS) \
             CLOSE_PASSES=$(CLOSE_PASSES) CLOSE_NEIGHBOUR_PASS=$(CLOSE_NEIGHBOUR_PASS) \
+            CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE) \
             CLOSE_NEIGHBOUR_UM=$(CLOSE_NEIGHBOUR_UM) CLOSE_NEIGHBOUR_SPAN_UM=$(CLOSE_NEIGHBOUR_SPAN_UM) \
             RUN_SCRIPT=$(FLOW_DIR)/close.tcl
 

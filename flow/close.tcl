@@ -612,13 +612,21 @@ proc balance_port_registers {} {
 # loads exceed CLOSE_CLOCK_SLEW_PS at the slow corner gets a
 # CLOSE_CLOCK_SLEW_BUFFER midway from its driver to those loads, which then
 # hang on the buffer alone: leaf nets (route_05: 120 ps at SS and 112 ps at
-# TT on two registers of one leaf behind a u_regs clock gate) and, since
-# close_05 read 18 tree buffer inputs over 60 ps at TT (worst 105.7 ps at
-# clkbuf_7_29__f/A), the tree's own buffer, inverter and gate inputs too.
+# TT on two registers of one leaf behind a u_regs clock gate) and, with
+# CLOSE_CLOCK_SLEW_TREE = 1, the tree's own buffer and inverter inputs too
+# (close_05 read 18 of them over 60 ps at TT, worst 105.7 ps at
+# clkbuf_7_29__f/A). In close_06 that split 28 nets, one of them the root
+# net of the register tree, where a BUFx8 came between clkbuf_0 and one of
+# its two halves; the repairs time new nets without wire until the
+# extraction after routing, and setup fell from +16.6 to -49.3 ps at SS and
+# hold to -33.1 ps at FF on 164 endpoints. It is therefore off by default.
 proc repair_clock_pin_slew {} {
     set bound $::env(CLOSE_CLOCK_SLEW_PS)
     set failing [dict create]
     foreach inst [$::block getInsts] {
+        if {!$::env(CLOSE_CLOCK_SLEW_TREE) && ![regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
                 continue
