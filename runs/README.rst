@@ -27,6 +27,10 @@ register moves, the second in a hold repair at a 20 ps margin that did not conve
 Those of ``signoff_05`` are the whole sign-off run's on the routed database of ``route_05`` (``runs/route_05.rst``).
 Those of ``close_05`` are the closing stage's own extraction after its second run on ``route_05``, and those of
 ``signoff_06`` sign-off's slack check on its final database, whose DRC and LVS fail (``runs/close_05.rst``).
+Those of ``close_06`` are the closing stage's own extraction after its sixth routing pass, and its DRC the router's
+markers; those of ``signoff_07`` are the whole sign-off run's on the database after the fourth pass, whose DRC
+is the router's markers of that pass, and ``signoff_08`` ran only the layout checks on the six-pass database
+(``runs/close_06.rst``).
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -53,9 +57,12 @@ route_05    detailed route          n/a       n/a         n/a     none          
 signoff_05  sign-off of route_05    +16.6     0.0         -1.8    none              0       18,137
 close_05    closing stage, GDS      +5.6      0.0         +4.5    none              2       n/a
 signoff_06  sign-off of close_05    met       0.0         met     none              2       n/a
+close_06    closing stage, GDS      -49.3     -297.5      -33.1   none              0       n/a
+signoff_07  sign-off of close_06    -49.9     -298.8      -33.1   none              6       n/a
+signoff_08  layout of close_06      n/a       n/a         n/a     none              0       n/a
 eco_03      ECO on route_03, GDS    -24.0     -92.0       -29.8   n/a               0       n/a
 eco_04      ECO on route_04, GDS    -48.8     -148.0      -24.5   n/a               0       18,106
-eco_05      ECO on route_04, placed +55.6     0.0         +17.2   n/a               n/a     n/a
+eco_05      ECO placed on route_04  +55.6     0.0         +17.2   n/a               n/a     n/a
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 
 Runs that judged one class on an existing database are listed in the next table.
