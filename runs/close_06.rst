@@ -158,8 +158,11 @@ placement, size
 In ``signoff_07`` lock, design, bench, coverage, equiv, rtl, structure, crossings, corners, parasitics and
 power also pass. The corner-to-corner spacings are new with the closing stage's route: ``route_05`` passed the
 routing and DRC checks, and their number grew from 350 to 407 with the nets that passes 5 and 6 routed again
-(162 and 56). The router's window sessions reported none of them, though each pass's sessions saw the held wires, so
-its corner spacing rule does not seem to take held special wiring into account; that is not yet shown. The
+(162 and 56). The router's window sessions reported none of them. In each of the first 40 pairs that ``signoff_08``'s
+routing check lists, one net's wire differs from ``route_05``'s and the other's is as ``route_05`` left it
+(compared shape by shape on both databases): every one lies between a net that a window routed and a held net.
+The router's corner spacing rule therefore does not take the held special wiring into account, while its other
+spacing rules do. The
 deck's first M2.S.6 and M3.S.6 lie near (101, 70) um, where passes 5 and 6 worked.
 
 The project's own checks on the six-pass database: Vt mix 4.8% SLVT of 119,920 cells (pass) and utilization
