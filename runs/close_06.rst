@@ -139,8 +139,8 @@ are given in the table below; the full lines are in each run's ``report.json``, 
 Check               ``signoff_07`` (after pass 4)                        ``signoff_08`` (after pass 6)
 ==================  ===================================================  =======================================
 lvs                 PASS, 7 of 7                                         PASS, 7 of 7
-drc                 see below                                            FAIL: 38 M2.S.6 and 91 M3.S.6
-                                                                         corner-to-corner spacings on the 114
+drc                 FAIL: 29 M2.S.6 and 72 M3.S.6 corner-to-corner       FAIL: 38 M2.S.6 and 91 M3.S.6
+                    spacings on the deck's 114 of 570 windows            corner-to-corner spacings on the 114
                                                                          of 570 windows that the deck ran on;
                                                                          no V1.M2.EN.2 (30,245 in
                                                                          ``signoff_06``)
@@ -151,6 +151,8 @@ slack               FAIL: setup -49.9 ps at SS (16 endpoints), hold      not run
                     -17.2 ps at SS, -23.7 ps at TT, -33.1 ps at FF
                     (169 endpoints), both modes
 electrical          OPEN: 91 slew pins at SS, 74 at TT, 73 at FF         not run
+clocks              FAIL: port register skew 85.1 ps at SS (127 of       not run
+                    1,854 over 62.5 ps), 65.6 ps at TT (90)
 grid, macros,       PASS                                                 PASS
 placement, size
 ==================  ===================================================  =======================================
