@@ -157,8 +157,9 @@ grid, macros,       PASS                                                 PASS
 placement, size
 ==================  ===================================================  =======================================
 
-In ``signoff_07`` lock, design, bench, coverage, equiv, rtl, structure, crossings, corners, parasitics and
-power also pass. The corner-to-corner spacings are new with the closing stage's route: ``route_05`` passed the
+``signoff_07`` ended in SIGNOFF FAIL with 23 checks passed: besides those above, lock, design, bench, coverage,
+mutants, gatesim, equiv, rtl, structure, crossings, corners, parasitics, sdc, constrained, exceptions, power, ir
+and goals; record is open. The corner-to-corner spacings are new with the closing stage's route: ``route_05`` passed the
 routing and DRC checks, and their number grew from 350 to 407 with the nets that passes 5 and 6 routed again
 (162 and 56). The router's window sessions reported none of them. In each of the first 40 pairs that ``signoff_08``'s
 routing check lists, one net's wire differs from ``route_05``'s and the other's is as ``route_05`` left it
