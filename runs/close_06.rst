@@ -169,4 +169,7 @@ spacing rules do. The
 deck's first M2.S.6 and M3.S.6 lie near (101, 70) um, where passes 5 and 6 worked.
 
 The project's own checks on the six-pass database: Vt mix 4.8% SLVT of 119,920 cells (pass) and utilization
-60.9% (pass).
+60.9% (pass). On the four-pass database with ``signoff_07``'s parasitics the clock tree check fails on 8 tree pins
+over 60 ps at TT (worst 83.3 ps at ``clkbuf_1_0_0_core_clk_regs/A``; 18, worst 105.7 ps, on ``close_05``), with
+insertion from 464.6 to 753.0 ps and 288.4 ps of skew for ``core_clk`` at SS; the Vt mix and utilization pass
+there too. Scan shift and the loop slack were not run on ``close_06``.
