@@ -27,7 +27,7 @@ CLOSE_WORK = $(BUILD)/objects/asap7/hibiscus_oam/base/$(CLOSE_OUT)
 CLOSE_ROUTE            ?= windows
 CLOSE_COVER_PCT        ?= 40
 CLOSE_ROUTE_ITERATIONS ?= 4
-CLOSE_PASSES           ?= 6
+CLOSE_PASSES           ?= 8
 CLOSE_ROUNDS           ?= 1
 
 # CLOSE_CLOCK_SLEW_TREE = 1 repairs the clock slew at the tree's own buffer
@@ -54,12 +54,15 @@ CLOSE_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES)
 close: $(RESULTS)/$(CLOSE_OUT).odb
 
 # The route of one round: in windows, CLOSE_PASSES routing passes at most,
-# each plan step naming the nets that the pass's markers left
+# each plan step naming the nets that the pass's markers left and those that
+# the router's check over the whole die finds (close.tcl); the passes end
+# early once a plan names no net
 ifeq ($(CLOSE_ROUTE),die)
 CLOSE_ROUTE_STEPS = $(CLOSE_RUN) CLOSE_STEP=die RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_route run || exit 1;
 else
 CLOSE_ROUTE_STEPS = for pass in $$(seq 1 $(CLOSE_PASSES)); do \
 	  windows=$$(cat $(CLOSE_WORK).windows.count); \
+	  if [ "$$windows" -eq 0 ]; then break; fi; \
 	  for window in $$(seq 0 $$(($$windows - 1))); do \
 	    $(CLOSE_RUN) CLOSE_STEP=window CLOSE_WINDOW=$$window \
 	      RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_pass$${pass}_window$$window run || exit 1; \

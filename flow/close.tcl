@@ -1045,6 +1045,42 @@ if {$step eq "plan"} {
         set names [lsort -unique [split [string trim [read $channel]] \n]]
         close $channel
     }
+
+    # The router's own check over the whole die, on the database in which
+    # every net is a net again. A window session holds other wires as
+    # special wiring, and its router does not check corner spacing against
+    # that: signoff_07 and signoff_08 found 350 and 407 corner spacings after
+    # four and six passes that left no router marker, each pair compared one
+    # net of a window session and one held net (runs/close_06.rst). Each
+    # marker between two nets names both for the next pass. A marker that
+    # names one net only is left out: on close_06's six-pass database this
+    # check gave 1,886 such markers (end-of-line keep-outs, spacings and
+    # widths of a net against itself), none of which sign-off's routing check
+    # reported, and 666 between two nets, 589 of them corner spacings.
+    set check $work.check_$::env(CLOSE_PASS).rpt
+    file delete $check
+    log_cmd drt::check_drc -output_file $check -marker_name close_check
+    odb::dbMarkerCategory_destroy [$block findMarkerCategory close_check]
+    set check_boxes {}
+    set check_pairs 0
+    set channel [open $check]
+    set source {}
+    foreach line [split [read $channel] \n] {
+        if {[string match "*srcs:*" $line]} {
+            set source [lsort -unique [lmap word [regexp -all -inline {net:\S+} $line] {string range $word 4 end}]]
+        } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            if {[llength $source] > 1} {
+                incr check_pairs
+                lappend names {*}$source
+                lappend check_boxes [list $x0 $y0 $x1 $y1]
+            }
+            set source {}
+        }
+    }
+    close $channel
+    set names [lsort -unique $names]
+    note check_$::env(CLOSE_PASS) $check_pairs
+    puts "close: the router's check over the die found $check_pairs markers between two nets after pass $::env(CLOSE_PASS) ([elapsed])"
     # The router's report escapes brackets whether or not the database does
     set nets {}
     foreach name $names {
@@ -1094,6 +1130,9 @@ if {$step eq "plan"} {
                 }
             }
             close $channel
+        }
+        foreach box $check_boxes {
+            lappend boxes [lmap value $box {expr {round($value * $scale)}}]
         }
         if {![llength $boxes]} {
             error "close: pass $::env(CLOSE_PASS) named nets at markers, but its reports give no marker box"
@@ -1224,6 +1263,9 @@ if {$step eq "finish"} {
     puts $report "Nets routed again [dict get $notes cleared], router sessions $windows"
     foreach key [lsort [dict keys $notes markers_*]] {
         puts $report "Nets named in markers after pass [string range $key 8 end]: [dict get $notes $key]"
+    }
+    foreach key [lsort [dict keys $notes check_*]] {
+        puts $report "Markers between two nets in the router's check after pass [string range $key 6 end]: [dict get $notes $key]"
     }
     puts $report "Signal nets without a wire $open, antenna check $antennas\n"
     close $report
