@@ -490,7 +490,11 @@ off, and the trunk slew stays open.
 The closing stage extracts each round's input in a session that writes no database: OpenRCX orders every wire again
 and drops the router's patch rectangles on the way (``route_05``'s database: 235,267 patches before its
 extraction, none after), and a database written after it fails the kit's enclosure rules at the first via layer.
-Its router sessions hold every other net's wire, patches included, as special wiring.
+Its router sessions hold every other net's wire, patches included, as special wiring. The router does not check
+corner spacing against that wiring: ``close_06`` left 350 corner spacings after four passes and 407 after six, with
+no router marker, each pair compared one net of a window session and one held net. After each pass the stage
+therefore runs the router's own check over the whole die, where every net is a net again, and routes both nets
+of each marker between two nets again in the next pass, for up to eight passes.
 
 11. Floorplan
 =============

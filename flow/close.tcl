@@ -1056,12 +1056,13 @@ if {$step eq "plan"} {
     # names one net only is left out: on close_06's six-pass database this
     # check gave 1,886 such markers (end-of-line keep-outs, spacings and
     # widths of a net against itself), none of which sign-off's routing check
-    # reported, and 666 between two nets, 589 of them corner spacings.
+    # reported, and 666 between two nets, 589 of them corner spacings. The
+    # neighbour rule below reads the window reports' markers only: with these
+    # 666 boxes as well, it named 19,518 more nets on that database.
     set check $work.check_$::env(CLOSE_PASS).rpt
     file delete $check
     log_cmd drt::check_drc -output_file $check -marker_name close_check
     odb::dbMarkerCategory_destroy [$block findMarkerCategory close_check]
-    set check_boxes {}
     set check_pairs 0
     set channel [open $check]
     set source {}
@@ -1072,7 +1073,6 @@ if {$step eq "plan"} {
             if {[llength $source] > 1} {
                 incr check_pairs
                 lappend names {*}$source
-                lappend check_boxes [list $x0 $y0 $x1 $y1]
             }
             set source {}
         }
@@ -1130,9 +1130,6 @@ if {$step eq "plan"} {
                 }
             }
             close $channel
-        }
-        foreach box $check_boxes {
-            lappend boxes [lmap value $box {expr {round($value * $scale)}}]
         }
         if {![llength $boxes]} {
             error "close: pass $::env(CLOSE_PASS) named nets at markers, but its reports give no marker box"
