@@ -494,7 +494,12 @@ Its router sessions hold every other net's wire, patches included, as special wi
 corner spacing against that wiring: ``close_06`` left 350 corner spacings after four passes and 407 after six, with
 no router marker, each pair compared one net of a window session and one held net. After each pass the stage
 therefore runs the router's own check over the whole die, where every net is a net again, and routes both nets
-of each marker between two nets again in the next pass, for up to eight passes.
+of each marker between two nets again in the next pass, for up to eight passes. The router does not see these
+corner spacings even between two nets of its own: a window session of ``close_06``'s final database with both
+nets of a pair free kept them as they were and reported nothing. Each such gap therefore becomes a routing
+obstruction for the next pass's router sessions, from which the router keeps its minimum spacing. In the pairs
+read, one corner is the pad of a pin's first via, at an access point that the repairs' new or moved cells brought
+next to a held via of another net.
 
 11. Floorplan
 =============

@@ -979,6 +979,49 @@ if {$step eq "window"} {
         [llength $names] [llength $held]]
     puts "close: $held_patches patch rectangles held with them"
 
+    # The router sees no corner spacing between a via's pad and a diagonal
+    # neighbour, held or not: a window session of close_06's final database
+    # with both nets of such a pair free kept them as they were and reported
+    # no violation, while its own check over the whole die lists them. Each
+    # marker between two nets of the last pass's check therefore becomes a
+    # routing obstruction over the gap between the two corners, for this
+    # session only, which the router keeps its minimum spacing from.
+    set obstructions {}
+    set checks [lsort -dictionary [glob -nocomplain $work.check_*.rpt]]
+    if {[llength $checks]} {
+        set scale [$block getDbUnitsPerMicron]
+        set channel [open [lindex $checks end]]
+        set source {}
+        foreach line [split [read $channel] \n] {
+            if {[string match "*srcs:*" $line]} {
+                set source [lsort -unique [regexp -all -inline {net:\S+} $line]]
+            } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+                if {[llength $source] > 1} {
+                    set x0 [expr {round($x0 * $scale)}]
+                    set y0 [expr {round($y0 * $scale)}]
+                    set x1 [expr {round($x1 * $scale)}]
+                    set y1 [expr {round($y1 * $scale)}]
+                    # A gap of no width gets one of 2 nm
+                    if {$x1 - $x0 < 2} {
+                        set x0 [expr {$x0 - 1}]
+                        set x1 [expr {$x0 + 2}]
+                    }
+                    if {$y1 - $y0 < 2} {
+                        set y0 [expr {$y0 - 1}]
+                        set y1 [expr {$y0 + 2}]
+                    }
+                    set tech_layer [[ord::get_db_tech] findLayer $layer]
+                    if {$tech_layer ne "NULL" && $x0 >= $x_origin && $x1 <= $x_end && $y0 >= $y_origin && $y1 <= $y_end} {
+                        lappend obstructions [odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1]
+                    }
+                }
+                set source {}
+            }
+        }
+        close $channel
+        puts "close: [llength $obstructions] obstructions over the gaps of [file tail [lindex $checks end]]"
+    }
+
     # The router can stop inside a window with an error of its own (route_05,
     # second pass: vector<bool>::_M_fill_insert in a late iteration), before
     # it writes any wire back. The window's nets then keep no wire and go to
@@ -991,6 +1034,9 @@ if {$step eq "window"} {
 
     $block setDieArea [odb::new_Rect {*}$die_box]
     set_grid [lindex $grid_x 0] [llength $grid_x] [lindex $grid_y 0] [llength $grid_y]
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
     foreach entry $held {
         release $entry
     }
