@@ -29,6 +29,8 @@ CLOSE_COVER_PCT        ?= 40
 CLOSE_ROUTE_ITERATIONS ?= 4
 CLOSE_PASSES           ?= 8
 CLOSE_ROUNDS           ?= 1
+# Router threads of a window session; the other steps run at ROUTE_CORES
+CLOSE_ROUTE_THREADS    ?= 12
 
 # CLOSE_CLOCK_SLEW_TREE = 1 repairs the clock slew at the tree's own buffer
 # inputs as well as at register and macro clock pins (close.tcl)
@@ -45,6 +47,7 @@ CLOSE_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES)
             CLOSE_OUT=$(CLOSE_OUT) \
             CLOSE_COVER_PCT=$(CLOSE_COVER_PCT) CLOSE_ROUTE_ITERATIONS=$(CLOSE_ROUTE_ITERATIONS) \
             CLOSE_PASSES=$(CLOSE_PASSES) CLOSE_NEIGHBOUR_PASS=$(CLOSE_NEIGHBOUR_PASS) \
+            CLOSE_ROUTE_THREADS=$(CLOSE_ROUTE_THREADS) \
             CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE) \
             CLOSE_NEIGHBOUR_UM=$(CLOSE_NEIGHBOUR_UM) CLOSE_NEIGHBOUR_SPAN_UM=$(CLOSE_NEIGHBOUR_SPAN_UM) \
             RUN_SCRIPT=$(FLOW_DIR)/close.tcl

@@ -18,6 +18,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/wire_patches.tcl
 
 set step    $::env(CLOSE_STEP)
+# Threads of the window sessions' router (close.mk)
+if {![info exists ::env(CLOSE_ROUTE_THREADS)]} {
+    set ::env(CLOSE_ROUTE_THREADS) 12
+}
 set results $::env(RESULTS_DIR)
 set out     $::env(CLOSE_OUT)
 set work    $::env(OBJECTS_DIR)/$out
@@ -1026,6 +1030,12 @@ if {$step eq "window"} {
     # second pass: vector<bool>::_M_fill_insert in a late iteration), before
     # it writes any wire back. The window's nets then keep no wire and go to
     # the next pass, whose windows and guides differ.
+    # A window's router works over the window's whole area, however few its
+    # nets: in close_07's first pass a window of 64 nets took 12 minutes at 6
+    # threads, most of it in the router's iterations, and no window of that
+    # pass went past 18.8 GB. The sessions of the other steps keep the flow's
+    # thread count.
+    set_thread_count $::env(CLOSE_ROUTE_THREADS)
     set report $work.route_$::env(CLOSE_WINDOW).rpt
     file delete $report
     set failed [catch {
