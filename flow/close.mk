@@ -26,9 +26,15 @@ CLOSE_WORK = $(BUILD)/objects/asap7/hibiscus_oam/base/$(CLOSE_OUT)
 
 CLOSE_ROUTE            ?= windows
 CLOSE_COVER_PCT        ?= 40
-CLOSE_ROUTE_ITERATIONS ?= 4
-CLOSE_PASSES           ?= 8
-CLOSE_ROUNDS           ?= 1
+# Iterations 0 to 2 of the router in each window. Its later guide-tiles
+# iteration ran on one thread for 7 minutes in one window of close_07's
+# second pass and more than 13 in another, where it was stopped, and stopped
+# with an error of its own in a third (vector<bool>::_M_fill_insert); the
+# markers it leaves go to the next pass.
+CLOSE_ROUTE_ITERATIONS ?= 2
+# Passes of a round, each ending in the plan step's whole-die check
+CLOSE_PASSES           ?= 2
+CLOSE_ROUNDS           ?= 2
 # Router threads of a window session; the other steps run at ROUTE_CORES
 CLOSE_ROUTE_THREADS    ?= 12
 
@@ -78,9 +84,11 @@ endif
 # without wire, so a further round repairs again on their extraction (in the
 # single round of close_05, 30 test enable pins behind one new buffer were over
 # the slew limit after routing, when the repair session had no wire
-# resistance). Each round keeps its database and report. One round is the
-# default: a round of close_06 took about two hours, and its second round was
-# stopped unrun (runs/close_06.rst).
+# resistance). Each round keeps its database and report. Two rounds of two
+# passes each are the default: in close_07 a pass over the die took one to
+# two hours, since the router's check names nets all over it; the second
+# round's first pass routes its repairs' nets, and its check then names the
+# corner spacings that the first round left for its second pass.
 $(RESULTS)/$(CLOSE_OUT).odb: $(STAMPS)/close $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/$(CLOSE_OUT).odb $(RESULTS)/$(CLOSE_OUT)_round*.odb $(REPORTS)/$(CLOSE_OUT)*.rpt
 	input=$(RESULTS)/5_route.odb; \
