@@ -494,12 +494,14 @@ Its router sessions hold every other net's wire, patches included, as special wi
 corner spacing against that wiring: ``close_06`` left 350 corner spacings after four passes and 407 after six, with
 no router marker, each pair compared one net of a window session and one held net. After each pass the stage
 therefore runs the router's own check over the whole die, where every net is a net again, and routes both nets
-of each marker between two nets again in the next pass, for up to eight passes. The router does not see these
+of each marker between two nets again in the next pass, except corner spacings. The router does not see these
 corner spacings even between two nets of its own: a window session of ``close_06``'s final database with both
-nets of a pair free kept them as they were and reported nothing. Each such gap therefore becomes a routing
-obstruction for the next pass's router sessions, from which the router keeps its minimum spacing. In the pairs
-read, one corner is the pad of a pin's first via, at an access point that the repairs' new or moved cells brought
-next to a held via of another net.
+nets of a pair free kept them as they were and reported nothing. In the pairs read, one corner is the pad of a
+pin's first via, at an access point that the repairs' new or moved cells brought next to a held via of another
+net. With ``CLOSE_CORNER_FEED`` each such gap becomes a routing obstruction for the next pass, and both nets are
+routed again: in ``close_07`` that cleared 608 of 612 pairs and made 691 new ones, between the nets it routed and
+held nets. The corner spacing against held wiring is therefore open; holding the nets beside the routed ones as
+ordinary routed nets of the window, which the router costs as its own, is the next step.
 
 11. Floorplan
 =============

@@ -32,8 +32,13 @@ CLOSE_COVER_PCT        ?= 40
 # with an error of its own in a third (vector<bool>::_M_fill_insert); the
 # markers it leaves go to the next pass.
 CLOSE_ROUTE_ITERATIONS ?= 2
-# Passes of a round, each ending in the plan step's whole-die check
-CLOSE_PASSES           ?= 2
+# Passes of a round at most, each ending in the plan step's whole-die check;
+# a round ends early once a plan names no net
+CLOSE_PASSES           ?= 4
+# CLOSE_CORNER_FEED = 1 routes both nets of each corner spacing that the
+# check finds again in the next pass, around an obstruction over its gap;
+# in close_07 that cleared the old pairs and made as many new ones (close.tcl)
+CLOSE_CORNER_FEED      ?= 0
 CLOSE_ROUNDS           ?= 2
 # Router threads of a window session; the other steps run at ROUTE_CORES
 CLOSE_ROUTE_THREADS    ?= 12
@@ -53,7 +58,7 @@ CLOSE_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES)
             CLOSE_OUT=$(CLOSE_OUT) \
             CLOSE_COVER_PCT=$(CLOSE_COVER_PCT) CLOSE_ROUTE_ITERATIONS=$(CLOSE_ROUTE_ITERATIONS) \
             CLOSE_PASSES=$(CLOSE_PASSES) CLOSE_NEIGHBOUR_PASS=$(CLOSE_NEIGHBOUR_PASS) \
-            CLOSE_ROUTE_THREADS=$(CLOSE_ROUTE_THREADS) \
+            CLOSE_ROUTE_THREADS=$(CLOSE_ROUTE_THREADS) CLOSE_CORNER_FEED=$(CLOSE_CORNER_FEED) \
             CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE) \
             CLOSE_NEIGHBOUR_UM=$(CLOSE_NEIGHBOUR_UM) CLOSE_NEIGHBOUR_SPAN_UM=$(CLOSE_NEIGHBOUR_SPAN_UM) \
             RUN_SCRIPT=$(FLOW_DIR)/close.tcl
@@ -84,11 +89,9 @@ endif
 # without wire, so a further round repairs again on their extraction (in the
 # single round of close_05, 30 test enable pins behind one new buffer were over
 # the slew limit after routing, when the repair session had no wire
-# resistance). Each round keeps its database and report. Two rounds of two
-# passes each are the default: in close_07 a pass over the die took one to
-# two hours, since the router's check names nets all over it; the second
-# round's first pass routes its repairs' nets, and its check then names the
-# corner spacings that the first round left for its second pass.
+# resistance). Each round keeps its database and report. Two rounds are the
+# default; in close_07 a pass that routed the corner spacings' nets again
+# took over an hour, since they lie all over the die.
 $(RESULTS)/$(CLOSE_OUT).odb: $(STAMPS)/close $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/$(CLOSE_OUT).odb $(RESULTS)/$(CLOSE_OUT)_round*.odb $(REPORTS)/$(CLOSE_OUT)*.rpt
 	input=$(RESULTS)/5_route.odb; \

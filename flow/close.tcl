@@ -22,6 +22,10 @@ set step    $::env(CLOSE_STEP)
 if {![info exists ::env(CLOSE_ROUTE_THREADS)]} {
     set ::env(CLOSE_ROUTE_THREADS) 12
 }
+# Corner spacings of the plan step's check fed back to the next pass (close.mk)
+if {![info exists ::env(CLOSE_CORNER_FEED)]} {
+    set ::env(CLOSE_CORNER_FEED) 0
+}
 set results $::env(RESULTS_DIR)
 set out     $::env(CLOSE_OUT)
 set work    $::env(OBJECTS_DIR)/$out
@@ -814,6 +818,15 @@ if {$step eq "repair"} {
             }
         }
     }
+    # and so do signal nets that have no wire, such as those of a window
+    # where the router stopped in the round before's last pass (close_07:
+    # 91 nets)
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            dict set touched [$net getName] $net
+        }
+    }
     set cleared {}
     dict for {name net} $touched {
         if {[$net getSigType] in {POWER GROUND}} {
@@ -992,7 +1005,7 @@ if {$step eq "window"} {
     # session only, which the router keeps its minimum spacing from.
     set obstructions {}
     set checks [lsort -dictionary [glob -nocomplain $work.check_*.rpt]]
-    if {[llength $checks]} {
+    if {$::env(CLOSE_CORNER_FEED) && [llength $checks]} {
         set scale [$block getDbUnitsPerMicron]
         set channel [open [lindex $checks end]]
         set source {}
@@ -1119,24 +1132,43 @@ if {$step eq "plan"} {
     file delete $check
     log_cmd drt::check_drc -output_file $check -marker_name close_check
     odb::dbMarkerCategory_destroy [$block findMarkerCategory close_check]
+    #
+    # Fed back so, the corner spacings did not converge in close_07: its
+    # second pass cleared all but 4 of the 612 pairs of the first, and made 691
+    # new ones between nets that it routed and held nets, about 0.7 for each
+    # net routed. The router's checks and costs do not see the held wiring for
+    # that rule. Corner spacings are therefore only counted unless
+    # CLOSE_CORNER_FEED is 1; the check's other markers between two nets
+    # (shorts, spacings, end-of-line rules that a window left) are fed back.
     set check_pairs 0
+    set corner_pairs 0
     set channel [open $check]
     set source {}
+    set type {}
     foreach line [split [read $channel] \n] {
-        if {[string match "*srcs:*" $line]} {
+        if {[regexp {violation type: (.*)$} $line -> type]} {
+            set type [string trim $type]
+        } elseif {[string match "*srcs:*" $line]} {
             set source [lsort -unique [lmap word [regexp -all -inline {net:\S+} $line] {string range $word 4 end}]]
         } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
             if {[llength $source] > 1} {
                 incr check_pairs
-                lappend names {*}$source
+                if {$type eq "Corner Spacing"} {
+                    incr corner_pairs
+                    if {$::env(CLOSE_CORNER_FEED)} {
+                        lappend names {*}$source
+                    }
+                } else {
+                    lappend names {*}$source
+                }
             }
             set source {}
         }
     }
     close $channel
     set names [lsort -unique $names]
-    note check_$::env(CLOSE_PASS) $check_pairs
-    puts "close: the router's check over the die found $check_pairs markers between two nets after pass $::env(CLOSE_PASS) ([elapsed])"
+    note check_$::env(CLOSE_PASS) [list $check_pairs $corner_pairs]
+    puts "close: the router's check over the die found $check_pairs markers between two nets after pass $::env(CLOSE_PASS), $corner_pairs of them corner spacings ([elapsed])"
     # The router's report escapes brackets whether or not the database does
     set nets {}
     foreach name $names {
@@ -1151,6 +1183,13 @@ if {$step eq "plan"} {
             error "close: net $name of a marker is not in the design"
         }
         if {[$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    # Signal nets without a wire, where a window's router stopped
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && $net ni $nets} {
             lappend nets $net
         }
     }
@@ -1318,7 +1357,8 @@ if {$step eq "finish"} {
         puts $report "Nets named in markers after pass [string range $key 8 end]: [dict get $notes $key]"
     }
     foreach key [lsort [dict keys $notes check_*]] {
-        puts $report "Markers between two nets in the router's check after pass [string range $key 6 end]: [dict get $notes $key]"
+        lassign [dict get $notes $key] pairs corners
+        puts $report "Markers between two nets in the router's check after pass [string range $key 6 end]: $pairs, $corners of them corner spacings"
     }
     puts $report "Signal nets without a wire $open, antenna check $antennas\n"
     close $report
