@@ -33,8 +33,9 @@ CLOSE_COVER_PCT        ?= 40
 # markers it leaves go to the next pass.
 CLOSE_ROUTE_ITERATIONS ?= 2
 # Passes of a round at most, each ending in the plan step's whole-die check;
-# a round ends early once a plan names no net
-CLOSE_PASSES           ?= 4
+# a round ends early once a plan names no net. Two, as close_07 ran: a pass
+# of its second round took 20 to 30 minutes
+CLOSE_PASSES           ?= 2
 # CLOSE_CORNER_FEED = 1 routes both nets of each corner spacing that the
 # check finds again in the next pass, around an obstruction over its gap;
 # in close_07 that cleared the old pairs and made as many new ones (close.tcl)

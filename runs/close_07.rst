@@ -41,15 +41,26 @@ Window session, both nets of the pair free with their wires    no violation; wir
 Both free, an M2 obstruction over the gap of the check's       three violations against the obstruction in
 marker                                                         each iteration (the first via's pad at the
                                                                access point cannot move); wires kept
+``_000782_`` without wire, routed anew, ``net17135`` held      the same first via and M2 wire as before
+The same with ``net17135`` free with its wire                  the same
+Both without wire, routed anew                                 ``_000782_`` as before; ``net17135`` now
+                                                               runs on M4 and M3 away from it
+Both free with their wires, the die not cut to a window        no violation in 1.8 min at 6.5 GB; wires kept
+The router's check after a router run in the same session      no corner spacing, also with the die and
+(box of 6 um around the pair)                                  gcell grid set back
+The router's check in a session of its own, every other net    the pair, as on the database itself
+held as special wiring, no router run
 ``close.tcl``'s window step on a copy of the work files after  26 obstructions from the check's markers; 3
 pass 6, both nets without wire, 1 window of 30 x 26 um         violations after iteration 0, none after
                                                                iteration 1; the router's check over the
                                                                window then lists no corner spacing
 =============================================================  ==============================================
 
-The router therefore does not see these corner spacings at all, whether the other net is held or free, while
-its check over the whole die finds them; ``close_06``'s reading that only held wiring escapes the rule was
-wrong. In the pairs read, one corner is the pad of a pin's first via at an access point that the repairs' new
+The router therefore does not see these corner spacings at all, whether the other net is held or free and
+whether or not the die is cut to a window, and the same check run after a router run in that session misses them
+too, while the check in a session of its own finds them, held special wiring or not; ``close_06``'s reading that
+only held wiring escapes the rule was wrong. Which setting of the router session turns the rule off was not
+found. In the pairs read, one corner is the pad of a pin's first via at an access point that the repairs' new
 or moved cells brought beside a via of a held net.
 
 The closing stage now runs the router's check over the whole die in each plan step, on the database where
@@ -59,3 +70,69 @@ and its next pass's router sessions put a routing obstruction over the gap of ea
 since sign-off's routing check reports none of them. With the check's 666 boxes added to the neighbour rule,
 that rule named 19,518 more nets on ``close_06``'s database, so it reads the window reports alone (commit
 ``6e62d19``).
+
+3. Round 1
+==========
+
+The first round ran as ``make -C flow close`` started it in build ``run07`` (commit ``aba2f0f``, stage defaults
+then: one round, eight passes, four router iterations, corner spacings fed back) on ``route_05``'s routed
+database. The worktree moved to later commits while it ran, each before any step that its change touched
+read it: the neighbour rule's boxes (``6e62d19``) and the obstructions (``619d914``) before the first plan
+step, the window router's 12 threads (``fcdfb80``) from the second pass's second window on. In the second pass
+the ninth window's router spent more than 13 minutes on one thread in its guide-tiles iteration; the run was
+stopped there, and the rest of the round ran by hand with close.mk's commands: that window again with router
+iterations 0 to 2 (its iterations 1 and 2 left 167 and 62 violations, as in the stopped session), and the plan step of pass 2
+with two passes as the limit, so that it named no net, then the finish step.
+
+The repairs read ``route_05``'s extraction as before (setup +16.6 ps at SS, hold -1.8 ps at FF on two endpoints,
+65 pins over the slew limit at SS) and are given in the table below.
+
+===============================================  ======================================================
+Step                                             Result
+===============================================  ======================================================
+Port registers more than 45 ps from the mean     52 beyond 62.5 ps before (worst 77.9 ps); 101 moved to
+at SS                                            a nearer leaf, 3 up one tree level, 30 ``BUFx4`` on
+                                                 early clock pins; none beyond 62.5 ps after (worst
+                                                 59.7 ps)
+Clock pins over 52 ps at SS                      1 leaf net split by a ``BUFx8`` (``u_regs``
+                                                 ``g_mem_data_gate[0]``, pins at 120.1 ps); no trunk net
+``repair_design``, margins 10%                   50 nets, 59 buffers
+Midway buffer on nets still over the limit       1 net
+``repair_timing -setup``, margin 5 ps            1 endpoint, 1 cell swapped to a faster Vt
+``repair_timing -hold``                          364 endpoints, 470 buffers
+Legalization, every other cell locked            561 cells added, 1 resized, none removed
+Nets cleared for routing                         1,078, in 3 windows
+===============================================  ======================================================
+
+The passes are given in the table below. Times are minutes of the whole session, the peak is the router's own
+figure, and the violations are those the router's last iteration left.
+
+====  ======  ==============================  =====  =============  =====  =======  ==========
+Pass  Window  Area (um)                       Nets   Obstructions   Time   Peak GB  Violations
+====  ======  ==============================  =====  =============  =====  =======  ==========
+1     0       (0.0, 0.0) to (147.6, 185.5)    387    none           17.0   18.8     38
+1     1       (148.8, 0.0) to (296.6, 185.5)  627    none           14.9   17.0     40
+1     2       (52.4, 0.0) to (239.4, 143.6)   64     none           12.1   14.8     29
+2     0       (0.0, 0.0) to (147.6, 92.3)     348    309            24.6   23.6     62
+2     1       (0.0, 93.5) to (136.8, 185.5)   44     41             4.0    10.8     1
+2     2       (0.0, 24.5) to (147.6, 165.3)   91     292            8.2    14.3     router stopped
+2     3       (148.8, 0.0) to (279.9, 92.3)   136    129            9.3    15.0     14
+2     4       (149.9, 93.5) to (296.6, 185.5) 181    118            9.6    14.9     19
+2     5       (153.3, 14.2) to (291.8, 157.9) 55     168            12.4   16.8     13
+2     6       (47.9, 0.0) to (224.0, 92.3)    82     329            10.6   20.7     16
+2     7       (76.4, 94.0) to (244.0, 183.0)  26     111            4.9    12.1     0
+2     8       (51.3, 17.7) to (232.0, 165.3)  43     358            7.1    14.2     62
+====  ======  ==============================  =====  =============  =====  =======  ==========
+
+Pass 2's windows 0 and 1 ran at 6 router threads, the others at 12. The router of pass 2's window 2 stopped in
+its guide-tiles iteration with ``vector<bool>::_M_fill_insert``, so its 91 nets kept no wire; since the plan step
+of the last pass names no net, they went to the second round, whose repair step now takes up every signal net
+without a wire (commit ``0a65f64``). The router's check over the whole die found 612 markers between two nets
+after pass 1 (429 corner spacings, 90 shorts, 85 end-of-line keep-outs, the rest spacings) and 695 after pass 2
+(586 corner spacings). Only 4 pairs of pass 1 were still there after pass 2; of pass 2's 695, 666 lie between
+a net that pass 2 routed and a held one. Fed back with obstructions, the corner spacings therefore do not
+converge: each pass makes about 0.7 new pairs for each net it routes. Since commit ``0a65f64`` they are counted
+and fed back only with ``CLOSE_CORNER_FEED`` = 1, and the check's other markers between two nets are fed back.
+
+The round's finish step extracted its database and read setup +13.8 ps at SS, hold +5.0 ps at SS and -14.6 ps at
+FF (12 endpoints), and 85 pins over the slew limit at SS, with the 91 nets without wire in it.
