@@ -26,16 +26,18 @@ CLOSE_WORK = $(BUILD)/objects/asap7/hibiscus_oam/base/$(CLOSE_OUT)
 
 CLOSE_ROUTE            ?= windows
 CLOSE_COVER_PCT        ?= 40
-# Iterations 0 to 2 of the router in each window. Its later guide-tiles
-# iteration ran on one thread for 7 minutes in one window of close_07's
-# second pass and more than 13 in another, where it was stopped, and stopped
-# with an error of its own in a third (vector<bool>::_M_fill_insert); the
-# markers it leaves go to the next pass.
-CLOSE_ROUTE_ITERATIONS ?= 2
+# Iterations 0 to 4 of the router in each window. Its guide-tiles iteration
+# (the third or fourth) ran on one thread for 7 minutes in one window of
+# close_07's first round and more than 13 in another, and stopped with an
+# error of its own in a third (vector<bool>::_M_fill_insert), but it clears
+# most violations: close_07's second round, at iterations 0 to 2, left 18 to
+# 341 in each window, against 0 to 62 at 0 to 4 in its first.
+CLOSE_ROUTE_ITERATIONS ?= 4
 # Passes of a round at most, each ending in the plan step's whole-die check;
-# a round ends early once a plan names no net. Two, as close_07 ran: a pass
-# of its second round took 20 to 30 minutes
-CLOSE_PASSES           ?= 2
+# a round ends early once a plan names no net. close_07 ran two in each
+# round and left shorts on 149 pairs of nets that no later pass took up;
+# close_06 needed six to leave no router marker
+CLOSE_PASSES           ?= 4
 # CLOSE_CORNER_FEED = 1 routes both nets of each corner spacing that the
 # check finds again in the next pass, around an obstruction over its gap;
 # in close_07 that cleared the old pairs and made as many new ones (close.tcl)

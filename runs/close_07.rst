@@ -136,3 +136,49 @@ and fed back only with ``CLOSE_CORNER_FEED`` = 1, and the check's other markers 
 
 The round's finish step extracted its database and read setup +13.8 ps at SS, hold +5.0 ps at SS and -14.6 ps at
 FF (12 endpoints), and 85 pins over the slew limit at SS, with the 91 nets without wire in it.
+
+4. Round 2
+==========
+
+The second round ran by hand with close.mk's commands at commit ``0a65f64`` (``CLOSE_ROUTE_ITERATIONS`` = 2,
+``CLOSE_PASSES`` = 4, corner spacings counted only), on the first round's database and its extraction. It was
+stopped as its plan step of pass 2 began, and that plan step ran again with two passes as the limit, so that it
+named no net, then the finish step: two passes, the default since commit ``460951b``. Its repairs are given in
+the table below.
+
+===============================================  ======================================================
+Step                                             Result
+===============================================  ======================================================
+Port registers more than 45 ps from the mean     none beyond 62.5 ps before (worst 55.7 ps); 14 moved to
+at SS                                            a nearer leaf, 7 ``BUFx4`` on early clock pins
+Clock pins over 52 ps at SS                      1 leaf net split (``clknet_7_20__leaf``, pins at 59.3 ps)
+``repair_design``, margins 10%                   22 nets, 13 buffers
+Midway buffer on nets still over the limit       5 nets
+``repair_timing -setup``, margin 5 ps            no endpoint
+``repair_timing -hold``                          157 endpoints, 154 buffers
+Legalization, every other cell locked            180 cells added, none resized or removed
+Nets cleared for routing                         442 (the 91 without wire among them), in 3 windows
+===============================================  ======================================================
+
+====  ======  ==============================  =====  =====  =======  ==========
+Pass  Window  Area (um)                       Nets   Time   Peak GB  Violations
+====  ======  ==============================  =====  =====  =======  ==========
+1     0       (0.0, 0.0) to (147.6, 178.4)    210    12.4   18.4     262
+1     1       (148.8, 0.0) to (283.9, 185.5)  191    7.2    13.3     42
+1     2       (90.6, 0.0) to (210.9, 114.6)   41     7.0    12.6     87
+2     0       (0.0, 0.0) to (147.6, 164.7)    192    13.0   18.3     159
+2     1       (149.3, 0.0) to (275.3, 185.5)  54     7.0    13.0     18
+2     2       (6.3, 0.0) to (226.3, 145.9)    96     9.2    16.5     341
+====  ======  ==============================  =====  =====  =======  ==========
+
+With iterations 0 to 2 the windows left 18 to 341 violations each, against 0 to 62 with 0 to 4 in the first
+round: the guide-tiles iteration that was cut for its time clears most of them. The check over the die found
+1,181 markers between two nets after pass 1 (744 corner spacings, 187 shorts, 146 end-of-line keep-outs) and
+1,413 after pass 2 (935 corner spacings, 149 shorts, 6 cut shorts, 224 end-of-line keep-outs, 57 spacings);
+pass 2 left markers on 281 nets, which no later pass took up. Since commit ``TBD`` the stage is back at router
+iterations 0 to 4 and four passes a round; with those it has not run.
+
+The finish step extracted the database and read setup +6.7 ps at SS, hold +13.0 ps at SS and +2.6 ps at FF with no
+failing endpoint, and 66 pins over the slew limit at SS, against +13.8 ps, -14.6 ps at FF (12 endpoints) and 85
+pins before the round. The worst slew pins are the test enables of ``u_walker.u_visited_ais`` clock gate clones,
+at up to 386.8 ps.
