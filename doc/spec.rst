@@ -490,18 +490,19 @@ off, and the trunk slew stays open.
 The closing stage extracts each round's input in a session that writes no database: OpenRCX orders every wire again
 and drops the router's patch rectangles on the way (``route_05``'s database: 235,267 patches before its
 extraction, none after), and a database written after it fails the kit's enclosure rules at the first via layer.
-Its router sessions hold every other net's wire, patches included, as special wiring. The router does not check
-corner spacing against that wiring: ``close_06`` left 350 corner spacings after four passes and 407 after six, with
-no router marker, each pair compared one net of a window session and one held net. After each pass the stage
-therefore runs the router's own check over the whole die, where every net is a net again, and routes both nets
-of each marker between two nets again in the next pass, except corner spacings. The router does not see these
-corner spacings even between two nets of its own: a window session of ``close_06``'s final database with both
-nets of a pair free kept them as they were and reported nothing. In the pairs read, one corner is the pad of a
-pin's first via, at an access point that the repairs' new or moved cells brought next to a held via of another
+Its router sessions hold every other net's wire, patches included, as special wiring.
+
+After each pass the stage runs the router's own check over the whole die, in a session of its own where every
+net is a net again, and routes both nets of each marker between two nets again in the next pass, except corner
+spacings. The router does not see those inside its own sessions, whether the other net is held or free and
+whether the die is cut to a window or not, while the check in a session of its own finds them (``runs/close_07.rst``,
+section 2): ``close_06`` left 407 after six passes with no router marker. In the pairs read, one corner is the pad of
+a pin's first via, at an access point that the repairs' new or moved cells brought next to a held via of another
 net. With ``CLOSE_CORNER_FEED`` each such gap becomes a routing obstruction for the next pass, and both nets are
-routed again: in ``close_07`` that cleared 608 of 612 pairs and made 691 new ones, between the nets it routed and
-held nets. The corner spacing against held wiring is therefore open; holding the nets beside the routed ones as
-ordinary routed nets of the window, which the router costs as its own, is the next step.
+routed again: in ``close_07`` that cleared 608 of 612 pairs and made 691 new ones between the nets it routed and
+held nets, so it is off. Corner spacing is therefore open. A held net routed anew beside such a pin moved away
+from it in the one pair tried, so routing again the held nets whose vias lie beside the pins of new and moved
+cells is the next step to take.
 
 11. Floorplan
 =============

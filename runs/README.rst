@@ -31,6 +31,9 @@ Those of ``close_06`` are the closing stage's own extraction after its sixth rou
 markers; those of ``signoff_07`` are the whole sign-off run's on the database after the fourth pass, whose DRC
 is the router's markers of that pass, and ``signoff_08`` ran only the layout checks on the six-pass database
 (``runs/close_06.rst``).
+Those of ``close_07`` are the closing stage's own extraction after its second round, and its DRC the violations
+that the last pass's windows left; those of ``signoff_09`` are the whole sign-off run's on its final database,
+whose DRC is the routing check's markers (``runs/close_07.rst``).
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -60,6 +63,8 @@ signoff_06  sign-off of close_05    met       0.0         met     none          
 close_06    closing stage, GDS      -49.3     -297.5      -33.1   none              0       n/a
 signoff_07  sign-off of close_06    -49.9     -298.8      -33.1   none              6       n/a
 signoff_08  layout of close_06      n/a       n/a         n/a     none              0       n/a
+close_07    closing stage, GDS      +6.7      0.0         +2.6    none              518     n/a
+signoff_09  sign-off of close_07    +6.7      0.0         +2.6    none              1,411   18,195
 eco_03      ECO on route_03, GDS    -24.0     -92.0       -29.8   n/a               0       n/a
 eco_04      ECO on route_04, GDS    -48.8     -148.0      -24.5   n/a               0       18,106
 eco_05      ECO placed on route_04  +55.6     0.0         +17.2   n/a               n/a     n/a

@@ -165,7 +165,8 @@ routing and DRC checks, and their number grew from 350 to 407 with the nets that
 routing check lists, one net's wire differs from ``route_05``'s and the other's is as ``route_05`` left it
 (compared shape by shape on both databases): every one lies between a net that a window routed and a held net.
 The router's corner spacing rule therefore does not take the held special wiring into account, while its other
-spacing rules do. The
+spacing rules do. (That reading was too narrow: in ``close_07`` the router missed such a pair between two free
+nets as well; ``runs/close_07.rst``, section 2.) The
 deck's first M2.S.6 and M3.S.6 lie near (101, 70) um, where passes 5 and 6 worked.
 
 The project's own checks on the six-pass database: Vt mix 4.8% SLVT of 119,920 cells (pass) and utilization

@@ -107,22 +107,22 @@ Nets cleared for routing                         1,078, in 3 windows
 The passes are given in the table below. Times are minutes of the whole session, the peak is the router's own
 figure, and the violations are those the router's last iteration left.
 
-====  ======  ==============================  =====  =============  =====  =======  ==========
-Pass  Window  Area (um)                       Nets   Obstructions   Time   Peak GB  Violations
-====  ======  ==============================  =====  =============  =====  =======  ==========
-1     0       (0.0, 0.0) to (147.6, 185.5)    387    none           17.0   18.8     38
-1     1       (148.8, 0.0) to (296.6, 185.5)  627    none           14.9   17.0     40
-1     2       (52.4, 0.0) to (239.4, 143.6)   64     none           12.1   14.8     29
-2     0       (0.0, 0.0) to (147.6, 92.3)     348    309            24.6   23.6     62
-2     1       (0.0, 93.5) to (136.8, 185.5)   44     41             4.0    10.8     1
-2     2       (0.0, 24.5) to (147.6, 165.3)   91     292            8.2    14.3     router stopped
-2     3       (148.8, 0.0) to (279.9, 92.3)   136    129            9.3    15.0     14
-2     4       (149.9, 93.5) to (296.6, 185.5) 181    118            9.6    14.9     19
-2     5       (153.3, 14.2) to (291.8, 157.9) 55     168            12.4   16.8     13
-2     6       (47.9, 0.0) to (224.0, 92.3)    82     329            10.6   20.7     16
-2     7       (76.4, 94.0) to (244.0, 183.0)  26     111            4.9    12.1     0
-2     8       (51.3, 17.7) to (232.0, 165.3)  43     358            7.1    14.2     62
-====  ======  ==============================  =====  =============  =====  =======  ==========
+====  ======  ================================  =====  =============  =====  =======  ==============
+Pass  Window  Area (um)                         Nets   Obstructions   Time   Peak GB  Violations
+====  ======  ================================  =====  =============  =====  =======  ==============
+1     0       (0.0, 0.0) to (147.6, 185.5)      387    none           17.0   18.8     38
+1     1       (148.8, 0.0) to (296.6, 185.5)    627    none           14.9   17.0     40
+1     2       (52.4, 0.0) to (239.4, 143.6)     64     none           12.1   14.8     29
+2     0       (0.0, 0.0) to (147.6, 92.3)       348    309            24.6   23.6     62
+2     1       (0.0, 93.5) to (136.8, 185.5)     44     41             4.0    10.8     1
+2     2       (0.0, 24.5) to (147.6, 165.3)     91     292            8.2    14.3     router stopped
+2     3       (148.8, 0.0) to (279.9, 92.3)     136    129            9.3    15.0     14
+2     4       (149.9, 93.5) to (296.6, 185.5)   181    118            9.6    14.9     19
+2     5       (153.3, 14.2) to (291.8, 157.9)   55     168            12.4   16.8     13
+2     6       (47.9, 0.0) to (224.0, 92.3)      82     329            10.6   20.7     16
+2     7       (76.4, 94.0) to (244.0, 183.0)    26     111            4.9    12.1     0
+2     8       (51.3, 17.7) to (232.0, 165.3)    43     358            7.1    14.2     62
+====  ======  ================================  =====  =============  =====  =======  ==============
 
 Pass 2's windows 0 and 1 ran at 6 router threads, the others at 12. The router of pass 2's window 2 stopped in
 its guide-tiles iteration with ``vector<bool>::_M_fill_insert``, so its 91 nets kept no wire; since the plan step
@@ -160,25 +160,86 @@ Legalization, every other cell locked            180 cells added, none resized o
 Nets cleared for routing                         442 (the 91 without wire among them), in 3 windows
 ===============================================  ======================================================
 
-====  ======  ==============================  =====  =====  =======  ==========
-Pass  Window  Area (um)                       Nets   Time   Peak GB  Violations
-====  ======  ==============================  =====  =====  =======  ==========
-1     0       (0.0, 0.0) to (147.6, 178.4)    210    12.4   18.4     262
-1     1       (148.8, 0.0) to (283.9, 185.5)  191    7.2    13.3     42
-1     2       (90.6, 0.0) to (210.9, 114.6)   41     7.0    12.6     87
-2     0       (0.0, 0.0) to (147.6, 164.7)    192    13.0   18.3     159
-2     1       (149.3, 0.0) to (275.3, 185.5)  54     7.0    13.0     18
-2     2       (6.3, 0.0) to (226.3, 145.9)    96     9.2    16.5     341
-====  ======  ==============================  =====  =====  =======  ==========
+====  ======  ================================  =====  =====  =======  ==========
+Pass  Window  Area (um)                         Nets   Time   Peak GB  Violations
+====  ======  ================================  =====  =====  =======  ==========
+1     0       (0.0, 0.0) to (147.6, 178.4)      210    12.4   18.4     262
+1     1       (148.8, 0.0) to (283.9, 185.5)    191    7.2    13.3     42
+1     2       (90.6, 0.0) to (210.9, 114.6)     41     7.0    12.6     87
+2     0       (0.0, 0.0) to (147.6, 164.7)      192    13.0   18.3     159
+2     1       (149.3, 0.0) to (275.3, 185.5)    54     7.0    13.0     18
+2     2       (6.3, 0.0) to (226.3, 145.9)      96     9.2    16.5     341
+====  ======  ================================  =====  =====  =======  ==========
 
 With iterations 0 to 2 the windows left 18 to 341 violations each, against 0 to 62 with 0 to 4 in the first
 round: the guide-tiles iteration that was cut for its time clears most of them. The check over the die found
 1,181 markers between two nets after pass 1 (744 corner spacings, 187 shorts, 146 end-of-line keep-outs) and
 1,413 after pass 2 (935 corner spacings, 149 shorts, 6 cut shorts, 224 end-of-line keep-outs, 57 spacings);
-pass 2 left markers on 281 nets, which no later pass took up. Since commit ``TBD`` the stage is back at router
+pass 2 left markers on 281 nets, which no later pass took up. Since commit ``d1226a0`` the stage is back at router
 iterations 0 to 4 and four passes a round; with those it has not run.
 
 The finish step extracted the database and read setup +6.7 ps at SS, hold +13.0 ps at SS and +2.6 ps at FF with no
 failing endpoint, and 66 pins over the slew limit at SS, against +13.8 ps, -14.6 ps at FF (12 endpoints) and 85
 pins before the round. The worst slew pins are the test enables of ``u_walker.u_visited_ais`` clock gate clones,
 at up to 386.8 ps.
+
+5. Sign-off
+===========
+
+``signoff_09`` is the whole sign-off run on the final database of ``close_07`` (build ``run07``, worktree at commit
+``460951b``, the final step and GDS by ``make -C flow gds`` after the close stamp was written at that commit's
+defaults). It ended in SIGNOFF FAIL with 22 checks passed; its lines are given in the table below, and the full
+lines are in its ``report.json``, which is not committed.
+
+==================  ==========================================================================================
+Check               ``signoff_09``
+==================  ==========================================================================================
+slack               all 36 timing items pass: setup +6.7 ps at SS, +209.6 ps at TT, +310.4 ps at FF; hold
+                    +19.6 ps at SS, +10.4 ps at TT, +2.6 ps at FF; the same in shift mode but setup (+806.8 ps at
+                    SS). It fails only on the pending row, under which nothing fails now; the row is removed
+lvs                 FAIL, 6 of 7: 53 shorts, among them VDD and VSS to signal nets
+routing             OPEN, 4 of 34: 1,411 markers, 927 of them corner spacings (255 on M2, 650 on M3, 19 on M4,
+                    2 on M5, 1 on M6), 148 shorts, 6 cut shorts, 225 end-of-line keep-outs, 39 end-of-line
+                    spacings, 57 spacings, 9 cut spacings; the
+                    router's check of the plan step had found 1,413 markers between two nets, 935 of them corner
+                    spacings
+drc                 OPEN, 3 of 6: 91 M2.S.6 and 200 M3.S.6 corner-to-corner spacings and 2 M4.S.2 spacings on
+                    the deck's 114 of 570 windows
+clocks              OPEN, 15 of 16: port register skew 67.5 ps at SS on 5 of 1,854 port registers (worst
+                    ``u_svc_arb.u_desc.desc_valid``, 62.5 ps allowed); 85.1 ps on 127 in ``signoff_07``
+electrical          OPEN: 66 slew pins at SS, 55 at TT, 60 at FF, worst 386.8 ps at test enables of
+                    ``u_walker.u_visited_ais`` clock gate clones
+ir, power           PASS: 1.72% drop on the worse rail; 124.5 mW
+==================  ==========================================================================================
+
+The other passing checks are lock, size, placement, grid, structure, design, equiv, crossings, bench, coverage,
+rtl, macros, parasitics, corners, exceptions, constrained, sdc, gatesim, mutants and goals; record is open. The
+routing check's figures match the plan step's check to within two markers, so the plan step's count of a pass is
+the figure that sign-off will read.
+
+The 66 slew pins at SS lie on five nets of the scan enable's distribution, each behind one buffer with many
+loads: 25 behind ``wire39976`` (``BUFx24``, 60 loads), 19 behind ``wire40017`` (``BUFx16f``, 47), 8 behind
+``place17263`` (``BUFx5``, 13), 7 behind ``load_slew40034`` (``BUFx16f``, 41) and 6 behind ``wire42852``
+(``BUFx6f``, 31), the ``wire`` and ``load_slew`` ones made by ``repair_design``. The drivers are strong; the wires
+between the loads are long. The second round read 85 pins over the limit on the first round's extraction and
+its repairs left these.
+
+The project's own checks, with ``signoff_09``'s parasitics: Vt mix 4.8% SLVT of 120,106 cells (pass), utilization
+60.9% (pass), clock tree FAIL on 18 tree pins over 60 ps at TT (worst 113.5 ps at
+``clkbuf_7_29__f_core_clk_regs/A``), all of them inputs of trunk buffers, with ``core_clk`` insertion 440.8 to
+693.1 ps and 252.3 ps of skew at SS. The register and macro clock pins are within the limit. The drivers of those
+trunk nets are ``BUFx8`` (``clkbuf_0_core_clk_regs``, the root of the register tree, behind both halves) and
+``BUFx12``.
+
+6. Next
+=======
+
+- Routing: route again, from scratch, the held nets whose vias lie beside the pins of new and moved cells, and
+  find which setting of the router's session turns its corner spacing check off. A router session with every
+  other net held and the die not cut routed a pair in 1.8 min at 6.5 GB, so one session a pass over the whole
+  die may replace the windows.
+- Shorts: the stage is back at router iterations 0 to 4 and four passes a round (commit ``d1226a0``).
+- Slew: split the scan enable's long nets by their loads' places (the five nets above), since a stronger
+  driver does not shorten the wire.
+- Clock tree: upsize the drivers of the 18 trunk nets (the root ``BUFx8`` and ``BUFx12``) in place, which keeps
+  the tree's topology, rather than splitting them.
