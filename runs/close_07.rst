@@ -231,6 +231,29 @@ The project's own checks, with ``signoff_09``'s parasitics: Vt mix 4.8% SLVT of 
 trunk nets are ``BUFx8`` (``clkbuf_0_core_clk_regs``, the root of the register tree, behind both halves) and
 ``BUFx12``.
 
+The shift through every chain of the final netlist passes (8 chains, 20,746 flops). The slack of the loops and
+port interfaces at SS in func mode (``scripts/report_paths.tcl`` on ``signoff_09``'s SS SPEF) is given in the
+table below.
+
+===============  =========  ==========
+Group            Endpoints  Slack (ps)
+===============  =========  ==========
+visited loop     2,116      +6.7
+frontier loop    1,822      +84.0
+enqueue in       576        +64.4
+enqueue stage    576        +503.1
+enqueue out      576        +199.1
+north in         654        +66.9
+north out        1          +456.4
+south in         69         +23.7
+south out        69         +414.5
+register in      50         +1,902.4
+register out     33         +2,168.8
+===============  =========  ==========
+
+The picture ``runs/close_07_floorplan.png`` (``scripts/layout_picture.sh`` in its floorplan mode, on the final
+database) shows the macros, the enqueue bus columns, the walker region and the clock tree.
+
 6. Next
 =======
 
