@@ -100,7 +100,7 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(STAMP) $@ --stage route --upstream $< --files $(ROUTE_INPUTS)
 
 $(STAMPS)/close: $(STAMPS)/route FORCE
-	$(STAMP) $@ --stage close --upstream $< --files $(CLOSE_INPUTS) --values "CLOSE_ROUTE=$(CLOSE_ROUTE)" "CLOSE_COVER_PCT=$(CLOSE_COVER_PCT)" "CLOSE_ROUTE_ITERATIONS=$(CLOSE_ROUTE_ITERATIONS)" "CLOSE_PASSES=$(CLOSE_PASSES)" "CLOSE_ROUNDS=$(CLOSE_ROUNDS)" "CLOSE_NEIGHBOUR_PASS=$(CLOSE_NEIGHBOUR_PASS)" "CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE)" "CLOSE_NEIGHBOUR_UM=$(CLOSE_NEIGHBOUR_UM)" "CLOSE_NEIGHBOUR_SPAN_UM=$(CLOSE_NEIGHBOUR_SPAN_UM)" "CLOSE_ROUTE_THREADS=$(CLOSE_ROUTE_THREADS)" "CLOSE_CORNER_FEED=$(CLOSE_CORNER_FEED)"
+	$(STAMP) $@ --stage close --upstream $< --files $(CLOSE_INPUTS) --values "CLOSE_ROUTE=$(CLOSE_ROUTE)" "CLOSE_COVER_PCT=$(CLOSE_COVER_PCT)" "CLOSE_ROUTE_ITERATIONS=$(CLOSE_ROUTE_ITERATIONS)" "CLOSE_PASSES=$(CLOSE_PASSES)" "CLOSE_ROUNDS=$(CLOSE_ROUNDS)" "CLOSE_NEIGHBOUR_PASS=$(CLOSE_NEIGHBOUR_PASS)" "CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE)" "CLOSE_NEIGHBOUR_UM=$(CLOSE_NEIGHBOUR_UM)" "CLOSE_NEIGHBOUR_SPAN_UM=$(CLOSE_NEIGHBOUR_SPAN_UM)" "CLOSE_ROUTE_THREADS=$(CLOSE_ROUTE_THREADS)" "CLOSE_CORNER_FEED=$(CLOSE_CORNER_FEED)" "CLOSE_FULL_THREADS=$(CLOSE_FULL_THREADS)"
 
 $(STAMPS)/final: $(STAMPS)/close FORCE
 	$(STAMP) $@ --stage final --upstream $< --files $(FINAL_INPUTS)

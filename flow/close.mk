@@ -11,6 +11,14 @@
 # extraction has a session of its own, since it drops the router's patches
 # from every wire of the session's database (see close.tcl).
 #
+# CLOSE_ROUTE = full, the default, takes every signal wire off after the
+# repairs and routes the whole die again along the guides, at the flow's
+# route memory (35.9 GB at 6 threads on route_05), then leaves what markers
+# remain to window passes. The router's checks miss corner spacings against
+# wiring that it reads from the database (runs/close_07.rst), so every
+# window pass of close_07 made new ones beside the nets it routed, while
+# route_05, routed from scratch, left no marker.
+#
 # CLOSE_ROUTE = windows routes the cleared nets in windows whose guides
 # cover at most CLOSE_COVER_PCT of the die, one router session each, with
 # every other wire held as special wiring: the router's memory follows the
@@ -24,7 +32,8 @@
 CLOSE_OUT  = 5_4_close
 CLOSE_WORK = $(BUILD)/objects/asap7/hibiscus_oam/base/$(CLOSE_OUT)
 
-CLOSE_ROUTE            ?= windows
+CLOSE_ROUTE            ?= full
+CLOSE_FULL_THREADS     ?= 6
 CLOSE_COVER_PCT        ?= 40
 # Iterations 0 to 4 of the router in each window. Its guide-tiles iteration
 # (the third or fourth) ran on one thread for 7 minutes in one window of
@@ -42,7 +51,7 @@ CLOSE_PASSES           ?= 4
 # check finds again in the next pass, around an obstruction over its gap;
 # in close_07 that cleared the old pairs and made as many new ones (close.tcl)
 CLOSE_CORNER_FEED      ?= 0
-CLOSE_ROUNDS           ?= 2
+CLOSE_ROUNDS           ?= 1
 # Router threads of a window session; the other steps run at ROUTE_CORES
 CLOSE_ROUTE_THREADS    ?= 12
 
@@ -62,7 +71,7 @@ CLOSE_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES)
             CLOSE_COVER_PCT=$(CLOSE_COVER_PCT) CLOSE_ROUTE_ITERATIONS=$(CLOSE_ROUTE_ITERATIONS) \
             CLOSE_PASSES=$(CLOSE_PASSES) CLOSE_NEIGHBOUR_PASS=$(CLOSE_NEIGHBOUR_PASS) \
             CLOSE_ROUTE_THREADS=$(CLOSE_ROUTE_THREADS) CLOSE_CORNER_FEED=$(CLOSE_CORNER_FEED) \
-            CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE) \
+            CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE) CLOSE_FULL_THREADS=$(CLOSE_FULL_THREADS) \
             CLOSE_NEIGHBOUR_UM=$(CLOSE_NEIGHBOUR_UM) CLOSE_NEIGHBOUR_SPAN_UM=$(CLOSE_NEIGHBOUR_SPAN_UM) \
             RUN_SCRIPT=$(FLOW_DIR)/close.tcl
 
@@ -74,10 +83,7 @@ close: $(RESULTS)/$(CLOSE_OUT).odb
 # each plan step naming the nets that the pass's markers left and those that
 # the router's check over the whole die finds (close.tcl); the passes end
 # early once a plan names no net
-ifeq ($(CLOSE_ROUTE),die)
-CLOSE_ROUTE_STEPS = $(CLOSE_RUN) CLOSE_STEP=die RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_route run || exit 1;
-else
-CLOSE_ROUTE_STEPS = for pass in $$(seq 1 $(CLOSE_PASSES)); do \
+CLOSE_WINDOW_PASSES = for pass in $$(seq $(1) $(CLOSE_PASSES)); do \
 	  windows=$$(cat $(CLOSE_WORK).windows.count); \
 	  if [ "$$windows" -eq 0 ]; then break; fi; \
 	  for window in $$(seq 0 $$(($$windows - 1))); do \
@@ -86,15 +92,26 @@ CLOSE_ROUTE_STEPS = for pass in $$(seq 1 $(CLOSE_PASSES)); do \
 	  done; \
 	  $(CLOSE_RUN) CLOSE_STEP=plan CLOSE_PASS=$$pass RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_plan$$pass run || exit 1; \
 	done;
+
+ifeq ($(CLOSE_ROUTE),die)
+CLOSE_ROUTE_STEPS = $(CLOSE_RUN) CLOSE_STEP=die RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_route run || exit 1;
+else ifeq ($(CLOSE_ROUTE),full)
+# Pass 1 is the full route and its plan step's whole-die check; passes 2 on
+# route in windows what markers it leaves
+CLOSE_ROUTE_STEPS = $(CLOSE_RUN) CLOSE_STEP=full RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_full run || exit 1; \
+	$(CLOSE_RUN) CLOSE_STEP=plan CLOSE_PASS=1 RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_plan1 run || exit 1; \
+	$(call CLOSE_WINDOW_PASSES,2)
+else
+CLOSE_ROUTE_STEPS = $(call CLOSE_WINDOW_PASSES,1)
 endif
 
 # CLOSE_ROUNDS rounds: the repairs of a round time the nets that they change
 # without wire, so a further round repairs again on their extraction (in the
 # single round of close_05, 30 test enable pins behind one new buffer were over
 # the slew limit after routing, when the repair session had no wire
-# resistance). Each round keeps its database and report. Two rounds are the
-# default; in close_07 a pass that routed the corner spacings' nets again
-# took over an hour, since they lie all over the die.
+# resistance). Each round keeps its database and report. With the full
+# route, a round takes about two hours, so one round is the default and its
+# repairs keep margins for the route that follows (config.mk).
 $(RESULTS)/$(CLOSE_OUT).odb: $(STAMPS)/close $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/$(CLOSE_OUT).odb $(RESULTS)/$(CLOSE_OUT)_round*.odb $(REPORTS)/$(CLOSE_OUT)*.rpt
 	input=$(RESULTS)/5_route.odb; \

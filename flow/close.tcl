@@ -7,6 +7,7 @@
 #   extract   the round's parasitics from its input database (no database out)
 #   repair    repairs, legalization, incremental global route, first windows
 #   die       detailed route of the cleared nets over the whole die
+#   full      detailed route of every signal net over the whole die
 #   window    detailed route of window CLOSE_WINDOW, one router run a session
 #   plan      nets that the pass's markers name, and the next pass's windows
 #   finish    fill, extraction, figures, report and the closed database
@@ -21,6 +22,10 @@ set step    $::env(CLOSE_STEP)
 # Threads of the window sessions' router (close.mk)
 if {![info exists ::env(CLOSE_ROUTE_THREADS)]} {
     set ::env(CLOSE_ROUTE_THREADS) 12
+}
+# Threads of the full step's router (close.mk)
+if {![info exists ::env(CLOSE_FULL_THREADS)]} {
+    set ::env(CLOSE_FULL_THREADS) 6
 }
 # Corner spacings of the plan step's check fed back to the next pass (close.mk)
 if {![info exists ::env(CLOSE_CORNER_FEED)]} {
@@ -673,7 +678,75 @@ proc repair_clock_pin_slew {} {
     note clock_split $split
 }
 
+# The tree's trunk: a clock net whose loads include inputs of the tree's
+# own buffers or inverters over CLOSE_CLOCK_SLEW_PS at the slow corner gets
+# its driving buffer upsized in place, one step of CLOSE_TRUNK_BUFFERS at a
+# time, up to CLOSE_TRUNK_STEPS times, timed again after each step. On
+# close_07, scripts/check_clock_tree.tcl read 18 such pins over 60 ps at TT
+# (worst 113.5 ps at clkbuf_7_29__f_core_clk_regs/A), behind the register
+# tree's BUFx8 root and BUFx12 trunk buffers. Splitting those nets instead
+# (CLOSE_CLOCK_SLEW_TREE) cost close_06 49 ps of setup; an upsized buffer
+# keeps its nets, so their extracted wires still time the tree here.
+proc upsize_clock_trunks {} {
+    set bound $::env(CLOSE_CLOCK_SLEW_PS)
+    set sizes $::env(CLOSE_TRUNK_BUFFERS)
+    set upsized 0
+    set left {}
+    for {set step 1} {$step <= $::env(CLOSE_TRUNK_STEPS)} {incr step} {
+        set drivers [dict create]
+        foreach inst [$::block getInsts] {
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                    continue
+                }
+                set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+                if {$slew eq "" || $slew <= $bound} {
+                    continue
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set name [[$driver getInst] getName]
+                if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+                    dict set drivers $name $slew
+                }
+            }
+        }
+        if {![dict size $drivers]} {
+            break
+        }
+        set left {}
+        dict for {name slew} $drivers {
+            set inst   [$::block findInst $name]
+            set master [[$inst getMaster] getName]
+            set index  [lsearch -exact $sizes $master]
+            if {$index < 0 || $index + 1 >= [llength $sizes]} {
+                lappend left [format "%s (%s, %.1f ps)" $name $master $slew]
+                continue
+            }
+            set bigger [lindex $sizes [expr {$index + 1}]]
+            puts [format "close: trunk driver %s %s to %s, %.1f ps at its loads" $name $master $bigger $slew]
+            $inst swapMaster [[ord::get_db] findMaster $bigger]
+            incr upsized
+        }
+        if {[llength $left] == [dict size $drivers]} {
+            break
+        }
+    }
+    foreach entry $left {
+        puts "close: trunk driver $entry not upsized: none larger in CLOSE_TRUNK_BUFFERS"
+    }
+    puts "close: $upsized trunk buffer steps up, [llength $left] drivers left as they are"
+    note trunk [list $upsized [llength $left]]
+}
+
 if {$step eq "repair"} {
+    upsize_clock_trunks
     balance_port_registers
     repair_clock_pin_slew
 
@@ -683,9 +756,13 @@ if {$step eq "repair"} {
     log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
     # repair_design judges a wire by its own Steiner estimate, so a net whose
-    # route detours or runs long keeps its extracted slew. Each such net gets
-    # a buffer midway from its driver to the loads that still fail at the
-    # slow corner; the reroute then splits its wire.
+    # route detours or runs long keeps its extracted slew. The loads of each
+    # such net that still fail at the slow corner are grouped in squares of
+    # CLOSE_SLEW_CLUSTER_UM, and each group gets a buffer at its centre,
+    # sized by its loads; the reroute then splits the wire. close_07 put one
+    # buffer midway from the driver to all such loads of a net, and five
+    # nets of the scan enable's distribution, with 6 to 25 failing loads
+    # spread over up to 100 um, kept 66 pins over the limit after routing.
     sta::with_output_to_variable text {report_check_types -max_slew -scenes slow -violators -digits 1}
     set failing [dict create]
     foreach line [split $text \n] {
@@ -698,32 +775,50 @@ if {$step eq "repair"} {
         }
         dict lappend failing [get_full_name [get_nets -of_objects $pin]] $pin
     }
+    set square [expr {$::env(CLOSE_SLEW_CLUSTER_UM) * 1000.0}]
     set split 0
+    set split_nets 0
     dict for {net_name loads} $failing {
         set net [$block findNet $net_name]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
             continue
         }
-        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-        set x 0.0
-        set y 0.0
+        set groups [dict create]
         foreach pin $loads {
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
-            set x [expr {$x + $load_x / [llength $loads]}]
-            set y [expr {$y + $load_y / [llength $loads]}]
+            dict lappend groups [list [expr {int(floor($load_x / $square))}] [expr {int(floor($load_y / $square))}]] \
+                [list $pin $load_x $load_y]
         }
-        set location [list [expr {($driver_x + $x) / 2000.0}] [expr {($driver_y + $y) / 2000.0}]]
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $location \
-            -buffer_name close_slew_$split -net_name close_slew_net_$split
-        incr split
+        incr split_nets
+        dict for {key members} $groups {
+            set x 0.0
+            set y 0.0
+            set pins {}
+            foreach member $members {
+                lassign $member pin load_x load_y
+                set x [expr {$x + $load_x / [llength $members]}]
+                set y [expr {$y + $load_y / [llength $members]}]
+                lappend pins $pin
+            }
+            if {[llength $pins] <= 8} {
+                set cell BUFx4f_ASAP7_75t_L
+            } elseif {[llength $pins] <= 16} {
+                set cell BUFx6f_ASAP7_75t_L
+            } else {
+                set cell BUFx8_ASAP7_75t_L
+            }
+            insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name close_slew_$split -net_name close_slew_net_$split
+            incr split
+        }
     }
-    puts "close: $split nets split for extracted slew"
+    puts "close: $split_nets nets split for extracted slew, $split buffers"
     note split $split
 
-    # Unchanged nets carry the extraction, so setup keeps only a small margin
-    # for the changed ones
-    log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-    log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    # Unchanged nets carry the extraction; the margins (config.mk) cover the
+    # changed nets, timed without wire, and the route that follows
+    log_cmd repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+    log_cmd repair_timing -hold -hold_margin $::env(CLOSE_HOLD_MARGIN_PS) -verbose
     puts "close: repairs done ([elapsed])"
 }
 
@@ -876,6 +971,74 @@ if {$step eq "die"} {
     }
     note markers_die $markers
     puts "close: $markers markers left over the whole die ([elapsed])"
+    log_cmd write_db $work.route.odb
+}
+
+# ----------------------------------------------------------------------------
+# Step full: every signal net routed again over the whole die
+# ----------------------------------------------------------------------------
+
+# Every signal wire is taken off and the router routes the whole die along
+# the guides, those of the base for unchanged nets and the incremental global
+# route's for changed ones, as the flow's own detailed route does. The
+# router's checks miss corner spacings against wiring that it reads from the
+# database, held or free (runs/close_07.rst): each window pass of close_07
+# made about 0.7 new corner spacings for each net it routed, while route_05,
+# routed from scratch, left none. Its memory is that of the flow's route
+# (35.9 GB at 6 threads on route_05), so it runs at CLOSE_FULL_THREADS.
+# Markers that it leaves go to the window passes that follow.
+if {$step eq "full"} {
+    log_cmd read_db $work.route.odb
+    set block [ord::get_db_block]
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+    set cleared 0
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            incr unguided
+        }
+    }
+    if {$unguided} {
+        error "close: $unguided signal nets have no guide to route along"
+    }
+    puts "close: $cleared signal wires taken off ([elapsed])"
+    note full_cleared $cleared
+    set_thread_count $::env(CLOSE_FULL_THREADS)
+    set report $work.route_full.rpt
+    file delete $report
+    log_cmd detailed_route -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $report
+
+    set markers 0
+    set names {}
+    if {[file exists $report]} {
+        set input [open $report]
+        foreach line [split [read $input] \n] {
+            if {[string match "*srcs:*" $line]} {
+                incr markers
+                foreach word [regexp -all -inline {net:\S+} $line] {
+                    lappend names [string range $word 4 end]
+                }
+            }
+        }
+        close $input
+    }
+    set names [lsort -unique $names]
+    set channel [open $work.markers w]
+    foreach name $names {
+        puts $channel $name
+    }
+    close $channel
+    note markers_full [llength $names]
+    puts "close: $markers markers left over the whole die, on [llength $names] nets ([elapsed])"
     log_cmd write_db $work.route.odb
 }
 

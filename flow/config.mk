@@ -146,8 +146,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # port paths more than CLOSE_PORT_SKEW_PS from their clock's mean arrival at
 # the slow corner move to a leaf within CLOSE_PORT_SEARCH_UM, or get a
 # CLOSE_SKEW_BUFFER on their clock pin; sign-off's bound is 62.5 ps, and the
-# margin covers moved nets that are timed without wire until extraction.
-export CLOSE_PORT_SKEW_PS   = 45
+# margin covers moved nets that are timed without wire until extraction: at
+# 45 ps, signoff_09 found 5 registers at up to 67.5 ps after close_07.
+export CLOSE_PORT_SKEW_PS   = 40
 export CLOSE_PORT_SEARCH_UM = 40
 export CLOSE_SKEW_BUFFER    = BUFx4_ASAP7_75t_L
 
@@ -156,6 +157,25 @@ export CLOSE_SKEW_BUFFER    = BUFx4_ASAP7_75t_L
 # is 60 ps at the typical corner, where route_05 read 7% less than at SS.
 export CLOSE_CLOCK_SLEW_PS     = 52
 export CLOSE_CLOCK_SLEW_BUFFER = BUFx8_ASAP7_75t_L
+
+# Trunk nets of the tree whose buffer inputs exceed CLOSE_CLOCK_SLEW_PS at
+# the slow corner get their driver upsized in place along this list, up to
+# CLOSE_TRUNK_STEPS times (close.tcl)
+export CLOSE_TRUNK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOSE_TRUNK_STEPS   = 3
+
+# Margins of the closing repairs in ps, above the flow's: the stage routes
+# every net again (CLOSE_ROUTE = full), and changed nets are timed without
+# wire until the extraction after it; close_07's first round repaired hold
+# at 10 ps and read -14.6 ps at FF after its route, on input port paths
+# whose capture registers the port balance had moved
+export CLOSE_SETUP_MARGIN_PS = 10
+export CLOSE_HOLD_MARGIN_PS  = 15
+
+# Loads of a data net still over the slew limit after repair_design are
+# grouped in squares of CLOSE_SLEW_CLUSTER_UM, one buffer each at their
+# centre (close.tcl)
+export CLOSE_SLEW_CLUSTER_UM = 20
 
 # ----------------------------------------------------------------------------
 # Finishing
