@@ -160,9 +160,13 @@ export CLOSE_CLOCK_SLEW_BUFFER = BUFx8_ASAP7_75t_L
 
 # Trunk nets of the tree whose buffer inputs exceed CLOSE_CLOCK_SLEW_PS at
 # the slow corner get their driver upsized in place along this list, up to
-# CLOSE_TRUNK_STEPS times (close.tcl)
+# CLOSE_TRUNK_STEPS times (close.tcl). Off: on route_05 three steps upsized
+# 25 drivers 41 times, left 9 BUFx24 drivers at up to 105 ps (their wires
+# set the slew), and made subtrees early enough that the worst hold slack
+# fell from -1.8 to -47.6 ps, mostly on scan inputs, which took 3,007 hold
+# buffers at a 15 ps margin (runs/close_08.rst)
 export CLOSE_TRUNK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CLOSE_TRUNK_STEPS   = 3
+export CLOSE_TRUNK_STEPS   = 0
 
 # Margins of the closing repairs in ps, above the flow's: the stage routes
 # every net again (CLOSE_ROUTE = full), and changed nets are timed without
