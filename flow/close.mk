@@ -33,7 +33,8 @@ CLOSE_OUT  = 5_4_close
 CLOSE_WORK = $(BUILD)/objects/asap7/hibiscus_oam/base/$(CLOSE_OUT)
 
 CLOSE_ROUTE            ?= full
-CLOSE_FULL_THREADS     ?= 6
+# The full route peaked at 34.1 GB resident on 6 threads in close_08
+CLOSE_FULL_THREADS     ?= 8
 CLOSE_COVER_PCT        ?= 40
 # Iterations 0 to 4 of the router in each window. Its guide-tiles iteration
 # (the third or fourth) ran on one thread for 7 minutes in one window of
@@ -45,8 +46,11 @@ CLOSE_ROUTE_ITERATIONS ?= 4
 # Passes of a round at most, each ending in the plan step's whole-die check;
 # a round ends early once a plan names no net. close_07 ran two in each
 # round and left shorts on 149 pairs of nets that no later pass took up;
-# close_06 needed six to leave no router marker
-CLOSE_PASSES           ?= 4
+# close_06 needed six to leave no router marker. With the full route, one:
+# the check then finds as many markers between two nets as on route_05's
+# database (274 against 269 in close_08), which passed sign-off's routing
+# check, while a window pass adds corner spacings that are real
+CLOSE_PASSES           ?= 1
 # CLOSE_CORNER_FEED = 1 routes both nets of each corner spacing that the
 # check finds again in the next pass, around an obstruction over its gap;
 # in close_07 that cleared the old pairs and made as many new ones (close.tcl)

@@ -25,7 +25,7 @@ if {![info exists ::env(CLOSE_ROUTE_THREADS)]} {
 }
 # Threads of the full step's router (close.mk)
 if {![info exists ::env(CLOSE_FULL_THREADS)]} {
-    set ::env(CLOSE_FULL_THREADS) 6
+    set ::env(CLOSE_FULL_THREADS) 8
 }
 # Corner spacings of the plan step's check fed back to the next pass (close.mk)
 if {![info exists ::env(CLOSE_CORNER_FEED)]} {
