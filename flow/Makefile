@@ -100,9 +100,14 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(STAMP) $@ --stage route --upstream $< --files $(ROUTE_INPUTS)
 
 $(STAMPS)/close: $(STAMPS)/route FORCE
-	$(STAMP) $@ --stage close --upstream $< --files $(CLOSE_INPUTS) --values "CLOSE_ROUTE=$(CLOSE_ROUTE)" "CLOSE_COVER_PCT=$(CLOSE_COVER_PCT)" "CLOSE_ROUTE_ITERATIONS=$(CLOSE_ROUTE_ITERATIONS)" "CLOSE_PASSES=$(CLOSE_PASSES)" "CLOSE_ROUNDS=$(CLOSE_ROUNDS)" "CLOSE_NEIGHBOUR_PASS=$(CLOSE_NEIGHBOUR_PASS)" "CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE)" "CLOSE_NEIGHBOUR_UM=$(CLOSE_NEIGHBOUR_UM)" "CLOSE_NEIGHBOUR_SPAN_UM=$(CLOSE_NEIGHBOUR_SPAN_UM)" "CLOSE_ROUTE_THREADS=$(CLOSE_ROUTE_THREADS)" "CLOSE_CORNER_FEED=$(CLOSE_CORNER_FEED)" "CLOSE_FULL_THREADS=$(CLOSE_FULL_THREADS)"
+	$(STAMP) $@ --stage close --upstream $< --files $(CLOSE_INPUTS) --values "CLOSE_ROUTE=$(CLOSE_ROUTE)" "CLOSE_COVER_PCT=$(CLOSE_COVER_PCT)" "CLOSE_ROUTE_ITERATIONS=$(CLOSE_ROUTE_ITERATIONS)" "CLOSE_PASSES=$(CLOSE_PASSES)" "CLOSE_NEIGHBOUR_PASS=$(CLOSE_NEIGHBOUR_PASS)" "CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE)" "CLOSE_NEIGHBOUR_UM=$(CLOSE_NEIGHBOUR_UM)" "CLOSE_NEIGHBOUR_SPAN_UM=$(CLOSE_NEIGHBOUR_SPAN_UM)" "CLOSE_ROUTE_THREADS=$(CLOSE_ROUTE_THREADS)" "CLOSE_CORNER_FEED=$(CLOSE_CORNER_FEED)" "CLOSE_FULL_THREADS=$(CLOSE_FULL_THREADS)"
 
-$(STAMPS)/final: $(STAMPS)/close FORCE
+# The number of closing rounds, apart from the rounds' own stamp, so that a
+# further round starts from those before it (close.mk)
+$(STAMPS)/close_rounds: $(STAMPS)/close FORCE
+	$(STAMP) $@ --stage close --upstream $< --values "CLOSE_ROUNDS=$(CLOSE_ROUNDS)"
+
+$(STAMPS)/final: $(STAMPS)/close_rounds FORCE
 	$(STAMP) $@ --stage final --upstream $< --files $(FINAL_INPUTS)
 
 FORCE:
@@ -200,7 +205,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # them, stage by stage, so that nothing is rebuilt.
 ADOPT         ?= place
 ADOPT_RESULTS  = synth:1_synth.odb floorplan:2_floorplan.odb place:3_place.odb cts:4_cts.odb \
-                 grt:5_1_grt.odb route:5_route.odb close:5_4_close.odb final:6_final.odb
+                 grt:5_1_grt.odb route:5_route.odb close:5_4_close_round1.odb final:6_final.odb
 
 adopt: $(STAMPS)/$(ADOPT)
 	for entry in $(ADOPT_RESULTS); do \

@@ -33,7 +33,7 @@ CLOSE_OUT  = 5_4_close
 CLOSE_WORK = $(BUILD)/objects/asap7/hibiscus_oam/base/$(CLOSE_OUT)
 
 CLOSE_ROUTE            ?= full
-# The full route peaked at 34.1 GB resident on 6 threads in close_08
+# The full route's router peaked at 33.1 GB on 6 threads in close_08
 CLOSE_FULL_THREADS     ?= 8
 CLOSE_COVER_PCT        ?= 40
 # Iterations 0 to 4 of the router in each window. Its guide-tiles iteration
@@ -55,7 +55,7 @@ CLOSE_PASSES           ?= 1
 # check finds again in the next pass, around an obstruction over its gap;
 # in close_07 that cleared the old pairs and made as many new ones (close.tcl)
 CLOSE_CORNER_FEED      ?= 0
-CLOSE_ROUNDS           ?= 1
+CLOSE_ROUNDS           ?= 2
 # Router threads of a window session; the other steps run at ROUTE_CORES
 CLOSE_ROUTE_THREADS    ?= 12
 
@@ -109,24 +109,43 @@ else
 CLOSE_ROUTE_STEPS = $(call CLOSE_WINDOW_PASSES,1)
 endif
 
-# CLOSE_ROUNDS rounds: the repairs of a round time the nets that they change
-# without wire, so a further round repairs again on their extraction (in the
-# single round of close_05, 30 test enable pins behind one new buffer were over
-# the slew limit after routing, when the repair session had no wire
-# resistance). Each round keeps its database and report. With the full
-# route, a round takes about two hours, so one round is the default and its
-# repairs keep margins for the route that follows (config.mk).
-$(RESULTS)/$(CLOSE_OUT).odb: $(STAMPS)/close $(RESULTS)/5_route.odb
-	rm -f $(RESULTS)/$(CLOSE_OUT).odb $(RESULTS)/$(CLOSE_OUT)_round*.odb $(REPORTS)/$(CLOSE_OUT)*.rpt
-	input=$(RESULTS)/5_route.odb; \
-	for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
-	  $(CLOSE_RUN) CLOSE_STEP=extract CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_extract run || exit 1; \
-	  $(CLOSE_RUN) CLOSE_STEP=repair CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_repair run || exit 1; \
-	  $(CLOSE_ROUTE_STEPS) \
-	  $(CLOSE_RUN) CLOSE_STEP=finish RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_finish run || exit 1; \
-	  test -s $(REPORTS)/$(CLOSE_OUT).rpt || exit 1; \
-	  cp $(RESULTS)/$(CLOSE_OUT).odb $(RESULTS)/$(CLOSE_OUT)_round$$round.odb; \
-	  cp $(REPORTS)/$(CLOSE_OUT).rpt $(REPORTS)/$(CLOSE_OUT)_round$$round.rpt; \
-	  input=$(RESULTS)/$(CLOSE_OUT)_round$$round.odb; \
-	done
-	test -s $@
+# CLOSE_ROUNDS rounds, up to three: the repairs of a round time the nets that
+# they change without wire, so a further round repairs again on their
+# extraction (in the single round of close_05, 30 test enable pins behind one
+# new buffer were over the slew limit after routing, when the repair session
+# had no wire resistance). close_08's first round read hold -29.7 ps at FF on
+# 324 endpoints after its full route, behind trunk buffers that it had
+# upsized and whose nets the route laid anew, so two rounds are the default.
+# Each round is a target of its own with its database and report, and depends
+# on the close stamp, which leaves CLOSE_ROUNDS out: a further round starts
+# from the rounds before it. A round takes about 1 h 40 min with the full
+# route on 8 threads.
+CLOSE_ROUND = round=$(ROUND); input=$(ROUND_INPUT); \
+	rm -f $@ $(REPORTS)/$(CLOSE_OUT)_round$(ROUND).rpt; \
+	$(CLOSE_RUN) CLOSE_STEP=extract CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_extract run || exit 1; \
+	$(CLOSE_RUN) CLOSE_STEP=repair CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_repair run || exit 1; \
+	$(CLOSE_ROUTE_STEPS) \
+	$(CLOSE_RUN) CLOSE_STEP=finish RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_finish run || exit 1; \
+	test -s $(REPORTS)/$(CLOSE_OUT).rpt || exit 1; \
+	cp $(RESULTS)/$(CLOSE_OUT).odb $@; \
+	cp $(REPORTS)/$(CLOSE_OUT).rpt $(REPORTS)/$(CLOSE_OUT)_round$(ROUND).rpt
+
+$(RESULTS)/$(CLOSE_OUT)_round1.odb: ROUND = 1
+$(RESULTS)/$(CLOSE_OUT)_round1.odb: ROUND_INPUT = $(RESULTS)/5_route.odb
+$(RESULTS)/$(CLOSE_OUT)_round1.odb: $(STAMPS)/close $(RESULTS)/5_route.odb
+	$(CLOSE_ROUND)
+
+$(RESULTS)/$(CLOSE_OUT)_round2.odb: ROUND = 2
+$(RESULTS)/$(CLOSE_OUT)_round2.odb: ROUND_INPUT = $(RESULTS)/$(CLOSE_OUT)_round1.odb
+$(RESULTS)/$(CLOSE_OUT)_round2.odb: $(STAMPS)/close $(RESULTS)/$(CLOSE_OUT)_round1.odb
+	$(CLOSE_ROUND)
+
+$(RESULTS)/$(CLOSE_OUT)_round3.odb: ROUND = 3
+$(RESULTS)/$(CLOSE_OUT)_round3.odb: ROUND_INPUT = $(RESULTS)/$(CLOSE_OUT)_round2.odb
+$(RESULTS)/$(CLOSE_OUT)_round3.odb: $(STAMPS)/close $(RESULTS)/$(CLOSE_OUT)_round2.odb
+	$(CLOSE_ROUND)
+
+# The last round's database and report are the stage's
+$(RESULTS)/$(CLOSE_OUT).odb: $(STAMPS)/close_rounds $(RESULTS)/$(CLOSE_OUT)_round$(CLOSE_ROUNDS).odb
+	cp $(RESULTS)/$(CLOSE_OUT)_round$(CLOSE_ROUNDS).odb $@
+	cp $(REPORTS)/$(CLOSE_OUT)_round$(CLOSE_ROUNDS).rpt $(REPORTS)/$(CLOSE_OUT).rpt
