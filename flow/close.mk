@@ -123,7 +123,7 @@ endif
 CLOSE_ROUND = round=$(ROUND); input=$(ROUND_INPUT); \
 	rm -f $@ $(REPORTS)/$(CLOSE_OUT)_round$(ROUND).rpt; \
 	$(CLOSE_RUN) CLOSE_STEP=extract CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_extract run || exit 1; \
-	$(CLOSE_RUN) CLOSE_STEP=repair CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_repair run || exit 1; \
+	$(CLOSE_RUN) CLOSE_STEP=repair CLOSE_INPUT=$$input CLOSE_ROUND=$$round RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_repair run || exit 1; \
 	$(CLOSE_ROUTE_STEPS) \
 	$(CLOSE_RUN) CLOSE_STEP=finish RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_finish run || exit 1; \
 	test -s $(REPORTS)/$(CLOSE_OUT).rpt || exit 1; \

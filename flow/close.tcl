@@ -23,6 +23,13 @@ set step    $::env(CLOSE_STEP)
 if {![info exists ::env(CLOSE_ROUTE_THREADS)]} {
     set ::env(CLOSE_ROUTE_THREADS) 12
 }
+# The round, and the rounds that change the clock tree (close.mk)
+if {![info exists ::env(CLOSE_ROUND)]} {
+    set ::env(CLOSE_ROUND) 1
+}
+if {![info exists ::env(CLOSE_CLOCK_ROUNDS)]} {
+    set ::env(CLOSE_CLOCK_ROUNDS) 1
+}
 # Threads of the full step's router (close.mk)
 if {![info exists ::env(CLOSE_FULL_THREADS)]} {
     set ::env(CLOSE_FULL_THREADS) 8
@@ -746,9 +753,18 @@ proc upsize_clock_trunks {} {
 }
 
 if {$step eq "repair"} {
-    upsize_clock_trunks
-    balance_port_registers
-    repair_clock_pin_slew
+    # The clock tree changes in the first CLOSE_CLOCK_ROUNDS rounds only: in
+    # close_08 the route after them moved hold by as much as 44.7 ps, and its second
+    # round would have upsized 9 more trunk buffers and moved 57 more port
+    # registers, which sign-off had passed after the first (60.9 ps at SS)
+    if {$::env(CLOSE_ROUND) <= $::env(CLOSE_CLOCK_ROUNDS)} {
+        upsize_clock_trunks
+        balance_port_registers
+        repair_clock_pin_slew
+    } else {
+        puts "close: round $::env(CLOSE_ROUND) leaves the clock tree as it is"
+        note trunk {0 0}
+    }
 
     # The resizer can't estimate a changed net while the SPEF is read
     # (EST-0104), so changed nets are timed without wire until the extraction
@@ -818,7 +834,10 @@ if {$step eq "repair"} {
     # Unchanged nets carry the extraction; the margins (config.mk) cover the
     # changed nets, timed without wire, and the route that follows
     log_cmd repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN_PS) -repair_tns 100 -verbose
-    log_cmd repair_timing -hold -hold_margin $::env(CLOSE_HOLD_MARGIN_PS) -verbose
+    # A later round leaves the clock tree, so its route moves hold less, and
+    # it repairs at the flow's margin (config.mk)
+    set hold_margin [expr {$::env(CLOSE_ROUND) <= $::env(CLOSE_CLOCK_ROUNDS) ? $::env(CLOSE_HOLD_MARGIN_PS) : $::env(HOLD_SLACK_MARGIN)}]
+    log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
     puts "close: repairs done ([elapsed])"
 }
 

@@ -178,6 +178,12 @@ export CLOSE_TRUNK_STEPS   = 3
 export CLOSE_SETUP_MARGIN_PS = 10
 export CLOSE_HOLD_MARGIN_PS  = 15
 
+# Rounds that change the clock tree (trunk upsizing, port balance, leaf
+# splits); later rounds repair data paths only, hold at HOLD_SLACK_MARGIN.
+# close_08's first round left the port skew at 60.9 ps in signoff_10, and
+# its route moved hold by as much as 44.7 ps behind the trunk nets it laid anew.
+export CLOSE_CLOCK_ROUNDS = 1
+
 # Loads of a data net still over the slew limit after repair_design are
 # grouped in squares of CLOSE_SLEW_CLUSTER_UM, one buffer each at their
 # centre (close.tcl)
