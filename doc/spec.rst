@@ -476,7 +476,7 @@ Sign-off holds every register on a port path within 5% of the period (62.5 ps) o
 every corner. The tree leaves some groups outside that bound after routing (in ``route_05``, at SS: entries of
 ``u_ccm_check`` behind their cloned gates 72 ps early, output registers of ``u_desc`` at the south edge and
 registers of ``u_regs`` 60 to 78 ps late). The closing stage after detailed route (``flow/close.tcl``) measures the
-arrivals on the extracted routes at SS and brings each port register more than 45 ps from the mean nearer to it.
+arrivals on the extracted routes at SS and brings each port register more than 40 ps from the mean nearer to it.
 A late register of the free tree moves to the leaf net within 40 um whose sinks arrive nearest the mean, or, with
 no such leaf and still beyond 62.5 ps, up one level onto the input net of its leaf buffer; early registers get a
 ``BUFx4`` on their clock pins, shared by those of one leaf. The same stage splits a leaf net whose register or macro clock pins exceed 52 ps at SS, which stands for 60 ps
@@ -485,24 +485,39 @@ of the tree's own buffers (``close_05`` left 18 of them over it at TT, worst 105
 in the same way after routing (``CLOSE_CLOCK_SLEW_TREE``) put a ``BUFx8`` between the root buffer of the register
 tree and one of its two halves in ``close_06``, and the repairs, which time the new nets without wire until the next
 extraction, did not see what that moved: setup fell to -49.3 ps at SS and hold to -33.1 ps at FF. It is therefore
-off, and the trunk slew stays open.
+off. The stage instead upsizes in place the driver of each trunk net whose buffer inputs exceed 52 ps at SS, one
+step at a time along ``BUFx4``, ``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``, up to three steps, timed again on
+the extracted wires after each, since an upsized buffer keeps its nets. On ``route_05`` that upsized 25 drivers
+(among them both roots) and left nine ``BUFx24`` drivers whose inputs downstream still read up to 105 ps at SS:
+there the wire, not the driver, sets the slew, and only a repeater on the trunk's route would take it below the
+limit (``runs/close_08.rst``).
 
 The closing stage extracts each round's input in a session that writes no database: OpenRCX orders every wire again
 and drops the router's patch rectangles on the way (``route_05``'s database: 235,267 patches before its
 extraction, none after), and a database written after it fails the kit's enclosure rules at the first via layer.
-Its router sessions hold every other net's wire, patches included, as special wiring.
 
-After each pass the stage runs the router's own check over the whole die, in a session of its own where every
-net is a net again, and routes both nets of each marker between two nets again in the next pass, except corner
-spacings. The router does not see those inside its own sessions, whether the other net is held or free and
-whether the die is cut to a window or not, while the check in a session of its own finds them (``runs/close_07.rst``,
-section 2): ``close_06`` left 407 after six passes with no router marker. In the pairs read, one corner is the pad of
-a pin's first via, at an access point that the repairs' new or moved cells brought next to a held via of another
-net. With ``CLOSE_CORNER_FEED`` each such gap becomes a routing obstruction for the next pass, and both nets are
-routed again: in ``close_07`` that cleared 608 of 612 pairs and made 691 new ones between the nets it routed and
-held nets, so it is off. Corner spacing is therefore open. A held net routed anew beside such a pin moved away
-from it in the one pair tried, so routing again the held nets whose vias lie beside the pins of new and moved
-cells is the next step to take.
+After the repairs the stage takes every signal wire off and routes the whole die again along the guides, those of
+the base for unchanged nets and the incremental global route's for changed ones, as the flow's own detailed route
+does (``CLOSE_ROUTE`` = full). The router does not see corner-to-corner spacings against wiring that it reads from
+the database, whether that wiring is held as special wiring or free, and whether the die is cut to a window or not,
+while its check in a session of its own finds them (``runs/close_07.rst``, section 2). The window route of
+``close_06`` and ``close_07``, which routed only the changed nets with every other wire held, therefore left 407
+and 927 corner spacings, about 0.7 for each net a pass routed, in pairs where one corner is the pad of a pin's first
+via beside a via of a held net. A route from scratch has no such neighbour: ``route_05`` passed sign-off's routing
+check with no marker. The full route takes about as long and as much memory as the flow's (``close_08``: 99.8 min
+on 6 threads, 33.1 GB by the router's own peak, with no router marker left). The router's check over the whole die, run after it in a
+session of its own, finds 274 markers between two nets, as many as on ``route_05``'s own database (269), which
+passed sign-off's routing check; the stage records the count and routes no window pass after the full route
+(``CLOSE_PASSES`` = 1). The window passes (``CLOSE_ROUTE`` = windows) stay for small changes on a machine where a
+full route does not fit.
+
+The repairs time a changed net without wire, and the full route lays the nets of every changed cell anew. In
+``close_08``'s first round, which repaired hold to 15 ps above the limit, hold then missed by 29.7 ps at FF on 324
+endpoints, behind the register tree's root buffer, which the round had upsized and whose net the route laid with
+more resistance. The stage therefore runs two rounds, each a make target of its own: the first changes the clock
+tree (trunk upsizing, port balance, leaf splits) and repairs at 10 ps of setup and 15 ps of hold margin; the second
+repairs on the first's extraction, leaves the clock tree as it is, and repairs hold at the flow's 10 ps
+(``CLOSE_CLOCK_ROUNDS`` = 1, ``CLOSE_ROUNDS`` = 2).
 
 11. Floorplan
 =============
