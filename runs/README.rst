@@ -34,9 +34,9 @@ is the router's markers of that pass, and ``signoff_08`` ran only the layout che
 Those of ``close_07`` are the closing stage's own extraction after its second round, and its DRC the violations
 that the last pass's windows left; those of ``signoff_09`` are the whole sign-off run's on its final database,
 whose DRC is the routing check's markers (``runs/close_07.rst``).
-Those of ``close_08`` are the closing stage's own extraction after its single round, with the whole die routed
-again, and its DRC the router's markers; those of ``signoff_10`` are the whole sign-off run's on its final
-database (``runs/close_08.rst``).
+Those of ``close_08`` are the closing stage's own extraction after each of its two rounds, each with the whole die
+routed again, and its DRC the router's markers; those of ``signoff_10`` and ``signoff_11`` are the whole sign-off
+runs' on its final database after the first and the second round (``runs/close_08.rst``).
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -68,8 +68,10 @@ signoff_07  sign-off of close_06    -49.9     -298.8      -33.1   none          
 signoff_08  layout of close_06      n/a       n/a         n/a     none              0       n/a
 close_07    closing stage, GDS      +6.7      0.0         +2.6    none              518     n/a
 signoff_09  sign-off of close_07    +6.7      0.0         +2.6    none              1,411   18,195
-close_08    closing stage, GDS      +23.5     0.0         -29.7   none              0       n/a
+close_08    closing, first round    +23.5     0.0         -29.7   none              0       n/a
 signoff_10  sign-off of close_08    +23.5     0.0         -29.7   none              0       18,370
+close_08    closing, second round   +19.0     0.0         +6.4    none              0       n/a
+signoff_11  sign-off of close_08    +19.0     0.0         +6.4    none              0       18,464
 eco_03      ECO on route_03, GDS    -24.0     -92.0       -29.8   n/a               0       n/a
 eco_04      ECO on route_04, GDS    -48.8     -148.0      -24.5   n/a               0       18,106
 eco_05      ECO placed on route_04  +55.6     0.0         +17.2   n/a               n/a     n/a

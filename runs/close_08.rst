@@ -188,13 +188,43 @@ Cells added                                      1,278, none resized or removed
 Nets cleared                                     2,465; the full route then routes every signal net
 ===============================================  ======================================================
 
-Its full route, the final step and sign-off had not ended when this record was written.
+Its full route took 73.8 min on 8 threads (router peak 36.1 GB) and left no router marker; the whole-die check
+after it listed 280 markers between two nets, 187 of them corner spacings, as after the first round's route and on
+``route_05``. The round's own extraction before and after reads as given in the table below.
+
+=========================  ==================  ==================
+Figure                     Before              After
+=========================  ==================  ==================
+Setup WNS at SS            +23.5 ps            +19.0 ps
+Hold WNS at SS             +1.9 ps             +23.8 ps
+Hold WNS at FF             -29.7 ps (324)      +6.4 ps
+Slew violations at SS      31                  19
+Capacitance violations     0                   0
+=========================  ==================  ==================
+
+With the clock tree left as it was, the worst hold slack at FF came out 3.6 ps below the repairs' 10 ps margin.
+Of the 19 slew pins left, 4 are inputs of the placement buffers ``place21445`` to ``place21449`` (up to 480.2 ps),
+4 are gate inputs beside them (up to 449.1 ps) and 11 are test enable pins of the cloned clock gates of
+``u_walker.u_visited_ais`` (up to 338.6 ps).
+
+A whole sign-off run (``signoff_11``, ``signoff run signoff/hibiscus_oam.toml -j 6 --out build/signoff/round2``,
+44 min) read the final database and GDS after the second round, from the checkout at commit ``ab581db``. It ended
+in SIGNOFF FAIL with 23 checks passed: routing, DRC, LVS and clocks failed only on the pending rows that the
+checkout still listed (nothing failed under them), and electrical and record stayed open. Slack passed every item:
+setup +19.0 ps at SS, +200.4 ps at TT, +304.4 ps at FF; hold +23.8 ps at SS, +14.7 ps at TT, +6.4 ps at FF, in both
+modes; shift setup +810.2 ps at SS. Port register skew read 60.4 ps at SS (62.5 ps allowed) and clock pin slew 38.3
+ps at TT; the drop 1.72%, power 124.7 mW, 123,772 placed cells, no routing or DRC marker. Slew missed on 19 pins at
+SS, 18 at TT and 20 at FF (worst 480.2 ps at ``place21448/A``), as the round's own extraction read. Of the project's
+own checks on its database, the Vt mix reads 4.7% SLVT (pass) and utilization 61.4% against the 61.5% allowed
+(pass); the clock tree, scan shift and path checks had not ended when this record was written.
 
 7. Next
 =======
 
-- End the second round and sign it off; the project's utilization check allows 61.5%, and the round adds about
-  0.25 points to the first round's 61.2%.
+- Slew: 19 pins on nets whose routed wires run longer than the repairs' estimate; a third round, or the
+  resizer's estimate from the global route for changed nets, in place of timing them without wire. The
+  utilization check allows 61.5%, and the second round reached 61.4%.
+- Record the figures with ``--record`` once nothing fails.
 - The register tree's root net, laid anew by the full route, reads 146.0 ps at TT at
   ``clkbuf_1_1_0_core_clk_regs/A``: give the tree's trunk nets guides on M5 to M7 in the incremental global
   route, or keep the first route's wire of an upsized buffer's nets, so that the upsizing and the route do not
