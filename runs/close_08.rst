@@ -216,7 +216,9 @@ modes; shift setup +810.2 ps at SS. Port register skew read 60.4 ps at SS (62.5 
 ps at TT; the drop 1.72%, power 124.7 mW, 123,772 placed cells, no routing or DRC marker. Slew missed on 19 pins at
 SS, 18 at TT and 20 at FF (worst 480.2 ps at ``place21448/A``), as the round's own extraction read. Of the project's
 own checks on its database, the Vt mix reads 4.7% SLVT (pass) and utilization 61.4% against the 61.5% allowed
-(pass); the clock tree, scan shift and path checks had not ended when this record was written.
+(pass); ``scripts/check_clock_tree.tcl`` fails on 14 trunk buffer inputs over 60 ps at TT, the worst 152.1 ps at
+``clkbuf_1_1_0_core_clk_regs/A`` (insertion at SS 435.1 to 681.7 ps for ``core_clk``); the scan shift and path
+checks had not ended when this record was written.
 
 7. Next
 =======
