@@ -217,8 +217,9 @@ ps at TT; the drop 1.72%, power 124.7 mW, 123,772 placed cells, no routing or DR
 SS, 18 at TT and 20 at FF (worst 480.2 ps at ``place21448/A``), as the round's own extraction read. Of the project's
 own checks on its database, the Vt mix reads 4.7% SLVT (pass) and utilization 61.4% against the 61.5% allowed
 (pass); ``scripts/check_clock_tree.tcl`` fails on 14 trunk buffer inputs over 60 ps at TT, the worst 152.1 ps at
-``clkbuf_1_1_0_core_clk_regs/A`` (insertion at SS 435.1 to 681.7 ps for ``core_clk``); the scan shift and path
-checks had not ended when this record was written.
+``clkbuf_1_1_0_core_clk_regs/A`` (insertion at SS 435.1 to 681.7 ps for ``core_clk``); the shift through all 8
+chains passes; ``scripts/report_paths.tcl`` on sign-off's SS parasitics reads visited loop +26.7 ps, frontier select
++84.7 ps, enqueue bus in +57.7 ps, across +534.1 ps and out +176.1 ps, north in +27.3 ps, south in +59.7 ps.
 
 7. Next
 =======
