@@ -55,7 +55,7 @@ CLOSE_PASSES           ?= 1
 # check finds again in the next pass, around an obstruction over its gap;
 # in close_07 that cleared the old pairs and made as many new ones (close.tcl)
 CLOSE_CORNER_FEED      ?= 0
-CLOSE_ROUNDS           ?= 2
+CLOSE_ROUNDS           ?= 3
 # Router threads of a window session; the other steps run at ROUTE_CORES
 CLOSE_ROUTE_THREADS    ?= 12
 
@@ -115,7 +115,11 @@ endif
 # new buffer were over the slew limit after routing, when the repair session
 # had no wire resistance). close_08's first round read hold -29.7 ps at FF on
 # 324 endpoints after its full route, behind trunk buffers that it had
-# upsized and whose nets the route laid anew, so two rounds are the default.
+# upsized and whose nets the route laid anew, and its second round left 19
+# pins over the slew limit on two nets that repair_design had buffered
+# without wire (signoff_11), so three rounds are the default: the third ran
+# first with the nets near the limit split by their pins' places
+# (slew_split.tcl).
 # Each round is a target of its own with its database and report, and depends
 # on the close stamp, which leaves CLOSE_ROUNDS out: a further round starts
 # from the rounds before it. A round takes about 1 h 40 min with the full

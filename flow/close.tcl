@@ -17,6 +17,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/wire_patches.tcl
+source $::env(FLOW_DIR)/slew_split.tcl
 
 set step    $::env(CLOSE_STEP)
 # Threads of the window sessions' router (close.mk)
@@ -768,68 +769,17 @@ if {$step eq "repair"} {
 
     # The resizer can't estimate a changed net while the SPEF is read
     # (EST-0104), so changed nets are timed without wire until the extraction
-    # after routing (EST-0027)
-    log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-
-    # repair_design judges a wire by its own Steiner estimate, so a net whose
-    # route detours or runs long keeps its extracted slew. The loads of each
-    # such net that still fail at the slow corner are grouped in squares of
-    # CLOSE_SLEW_CLUSTER_UM, and each group gets a buffer at its centre,
-    # sized by its loads; the reroute then splits the wire. close_07 put one
-    # buffer midway from the driver to all such loads of a net, and five
-    # nets of the scan enable's distribution, with 6 to 25 failing loads
-    # spread over up to 100 um, kept 66 pins over the limit after routing.
-    sta::with_output_to_variable text {report_check_types -max_slew -scenes slow -violators -digits 1}
-    set failing [dict create]
-    foreach line [split $text \n] {
-        if {![string match "*(VIOLATED)" [string trim $line]]} {
-            continue
-        }
-        set pin [get_pins -quiet [lindex $line 0]]
-        if {$pin eq "" || [get_property $pin direction] ne "input"} {
-            continue
-        }
-        dict lappend failing [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    set square [expr {$::env(CLOSE_SLEW_CLUSTER_UM) * 1000.0}]
-    set split 0
-    set split_nets 0
-    dict for {net_name loads} $failing {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-            continue
-        }
-        set groups [dict create]
-        foreach pin $loads {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
-            dict lappend groups [list [expr {int(floor($load_x / $square))}] [expr {int(floor($load_y / $square))}]] \
-                [list $pin $load_x $load_y]
-        }
-        incr split_nets
-        dict for {key members} $groups {
-            set x 0.0
-            set y 0.0
-            set pins {}
-            foreach member $members {
-                lassign $member pin load_x load_y
-                set x [expr {$x + $load_x / [llength $members]}]
-                set y [expr {$y + $load_y / [llength $members]}]
-                lappend pins $pin
-            }
-            if {[llength $pins] <= 8} {
-                set cell BUFx4f_ASAP7_75t_L
-            } elseif {[llength $pins] <= 16} {
-                set cell BUFx6f_ASAP7_75t_L
-            } else {
-                set cell BUFx8_ASAP7_75t_L
-            }
-            insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                -buffer_name close_slew_$split -net_name close_slew_net_$split
-            incr split
-        }
-    }
+    # after routing (EST-0027). Nets near the slew limit in the extraction are
+    # buffered first, by their pins' places (slew_split.tcl); repair_design
+    # then sees them without wire and takes the rest (capacitance, fanout).
+    # close_07 grouped the failing loads of a net in squares after
+    # repair_design, one buffer each, and left 66 pins over the limit on five
+    # nets of the scan enable's distribution; close_08 did so in both rounds,
+    # and repair_design's own buffers on two long nets left 19 (signoff_11).
+    lassign [slew_split] split_nets split
     puts "close: $split_nets nets split for extracted slew, $split buffers"
     note split $split
+    log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
     # Unchanged nets carry the extraction; the margins (config.mk) cover the
     # changed nets, timed without wire, and the route that follows

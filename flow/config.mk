@@ -184,10 +184,16 @@ export CLOSE_HOLD_MARGIN_PS  = 15
 # its route moved hold by as much as 44.7 ps behind the trunk nets it laid anew.
 export CLOSE_CLOCK_ROUNDS = 1
 
-# Loads of a data net still over the slew limit after repair_design are
-# grouped in squares of CLOSE_SLEW_CLUSTER_UM, one buffer each at their
-# centre (close.tcl)
-export CLOSE_SLEW_CLUSTER_UM = 20
+# Data nets with a load over (100 - SLEW_MARGIN) percent of the slew limit
+# in the round's extraction are buffered before repair_design, so that no
+# net spans more than CLOSE_SLEW_SPAN_UM of half perimeter, in at most
+# CLOSE_SLEW_DEPTH levels, with buffers by their loads: up to 4, up to 12,
+# more (slew_split.tcl). The bound is from close_08's second round, whose
+# nets read up to 295.5 ps at 54 um (a BUFx5 with 39 loads) and 292.1 ps at
+# 113 um (a BUFx6f with 9)
+export CLOSE_SLEW_SPAN_UM = 40
+export CLOSE_SLEW_DEPTH   = 8
+export CLOSE_SLEW_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Finishing
