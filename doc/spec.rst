@@ -517,7 +517,23 @@ endpoints, behind the register tree's root buffer, which the round had upsized a
 more resistance. The stage therefore runs two rounds, each a make target of its own: the first changes the clock
 tree (trunk upsizing, port balance, leaf splits) and repairs at 10 ps of setup and 15 ps of hold margin; the second
 repairs on the first's extraction, leaves the clock tree as it is, and repairs hold at the flow's 10 ps
-(``CLOSE_CLOCK_ROUNDS`` = 1, ``CLOSE_ROUNDS`` = 2).
+(``CLOSE_CLOCK_ROUNDS`` = 1).
+
+The resizer cannot estimate a net that it changes while a SPEF is read, so ``repair_design`` in a round times
+each net it buffers without wire. In ``close_08``'s second round it put a ``BUFx3`` beside the driver of a 113 um
+net with nine loads and a ``BUFx16f`` at the head of an 87 um net with 45, and after the route these two nets held
+all 19 pins over the slew limit (480.2 ps at worst). Before ``repair_design``, the stage therefore buffers every
+data net with a load over 288 ps (90% of Liberty's 320 ps) in the round's extraction by its pins' places alone
+(``flow/slew_split.tcl``): the loads are halved along the longer side of their box until each half, with the pin
+that drives it, spans at most 40 um of half perimeter (``CLOSE_SLEW_SPAN_UM``), a half beyond that gets a buffer at
+its centre and is split in turn, and a single load farther away gets repeaters at most 40 um apart. Buffers are
+sized by their loads (``BUFx4f`` up to 4, ``BUFx6f`` up to 12, ``BUFx8`` beyond). A net within 40 um whose loads
+still fail has a weak driver: a smaller buffer becomes a ``BUFx8``, any other driver gets one beside it. The bound
+comes from the second round's extraction (signoff_11), where a ``BUFx5`` with 42 loads read 306.8 ps at 58 um
+and a ``BUFx6f`` with 32 loads 279.8 ps at 45 um, while no ``BUFx8`` on a net of 30 to 40 um read more than
+106.4 ps (32 loads). ``repair_design`` then sees the split nets without wire and takes capacitance and fanout. On the
+second round's database the split takes 14 nets with 40 buffers and one resize. Three rounds are the default
+(``CLOSE_ROUNDS`` = 3); ``close_09`` ran the third on ``close_08``'s two (``runs/close_09.rst``).
 
 11. Floorplan
 =============

@@ -189,8 +189,9 @@ export CLOSE_CLOCK_ROUNDS = 1
 # net spans more than CLOSE_SLEW_SPAN_UM of half perimeter, in at most
 # CLOSE_SLEW_DEPTH levels, with buffers by their loads: up to 4, up to 12,
 # more (slew_split.tcl). The bound is from close_08's second round, whose
-# nets read up to 295.5 ps at 54 um (a BUFx5 with 39 loads) and 292.1 ps at
-# 113 um (a BUFx6f with 9)
+# extraction read 306.8 ps on a BUFx5 with 42 loads at 58 um and 279.8 ps on
+# a BUFx6f with 32 at 45 um, and no more than 106.4 ps on any BUFx8 net of
+# 30 to 40 um
 export CLOSE_SLEW_SPAN_UM = 40
 export CLOSE_SLEW_DEPTH   = 8
 export CLOSE_SLEW_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L

@@ -117,6 +117,13 @@ $(ECO_WORK)/eco_reference.json: $(BUILD)/results/asap7/hibiscus_oam/eco_ref/1_2_
 # pass before and their neighbours; eco_finish.tcl takes their wires back,
 # fills and writes 6_1_fill.odb with the base's SDC. The flow's final report
 # step then writes 6_final.odb, .v, .def and the extraction, as in the base.
+# ECO_ROUTE = full runs eco_full.tcl in place of eco_route.tcl and
+# eco_finish.tcl: a global route of every net and a detailed route of the
+# whole die from its guides, as the closing stage's full step, since the
+# router does not see corner spacings against held wiring (eco_full.tcl).
+# It takes the flow's route memory (36 GB) at ECO_FULL_THREADS.
+ECO_ROUTE        ?= incremental
+ECO_FULL_THREADS ?= 8
 ECO_CORES ?= 4
 ECO_RUN    = $(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_CORES) \
              ECO_BASE=$(BASE) ECO_WORK=$(ECO_WORK) RUN_SCRIPT=$(FLOW_DIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(1)) run
@@ -124,18 +131,22 @@ ECO_RUN    = $(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_COR
 eco-layout: $(ECO_RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/6_1_fill.odb: $(BASE)/6_final.odb $(BASE)/6_final.spef $(BASE)/scan_chains.tsv $(ECO_JSON) $(FLOW_DIR)/eco_patch.py \
-                             $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_finish.tcl wire_patches.tcl grt_setup.tcl)
+                             $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_finish.tcl eco_full.tcl wire_patches.tcl grt_setup.tcl)
 	rm -rf $(ECO_WORK)/proof $(ECO_WORK)/final_proof $(ECO_WORK)/placed.odb $(ECO_WORK)/route_in.def \
 	  $(ECO_WORK)/route_out.def $(ECO_WORK)/route_pass*.def $(ECO_WORK)/routed_pass*.txt $(ECO_WORK)/route_drc*.rpt \
-	  $(ECO_WORK)/estimate_*.spef $(ECO_WORK)/timing_*.spef $@
+	  $(ECO_WORK)/route_full.rpt $(ECO_WORK)/estimate_*.spef $(ECO_WORK)/timing_*.spef $@
 	$(call ECO_RUN,eco.tcl)
 	test -s $(ECO_WORK)/route_in.def
+ifeq ($(ECO_ROUTE),full)
+	$(call ECO_RUN,eco_full.tcl) ECO_FULL_THREADS=$(ECO_FULL_THREADS)
+else
 	for pass in 1 2 3 4 5; do \
 	  $(call ECO_RUN,eco_route.tcl) ECO_ROUTE_PASS=$$pass; \
 	  test -s $(ECO_WORK)/route_out.def && break; \
 	done
 	test -s $(ECO_WORK)/route_out.def
 	$(call ECO_RUN,eco_finish.tcl)
+endif
 	test -s $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
