@@ -118,8 +118,8 @@ $(ECO_WORK)/eco_reference.json: $(BUILD)/results/asap7/hibiscus_oam/eco_ref/1_2_
 # fills and writes 6_1_fill.odb with the base's SDC. The flow's final report
 # step then writes 6_final.odb, .v, .def and the extraction, as in the base.
 # ECO_ROUTE = full runs eco_full.tcl in place of eco_route.tcl and
-# eco_finish.tcl: a global route of every net and a detailed route of the
-# whole die from its guides, as the closing stage's full step, since the
+# eco_finish.tcl: a global route of the changed nets and a detailed route of
+# the whole die from the guides, as the closing stage's full step, since the
 # router does not see corner spacings against held wiring (eco_full.tcl).
 # It takes the flow's route memory (36 GB) at ECO_FULL_THREADS.
 ECO_ROUTE        ?= incremental

@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 # Second session of eco.mk when ECO_ROUTE = full, in place of eco_route.tcl
 # and eco_finish.tcl. It reads the edited database that eco.tcl left in
-# placed.odb, routes every net globally with the flow's settings, takes every
-# signal wire off and routes the whole die along the new guides, as the
-# closing stage's full step does (close.tcl), then fills the rows and writes
-# 6_1_fill.odb of the eco variant.
+# placed.odb, routes the changed nets globally with the flow's settings,
+# takes every signal wire off and routes the whole die along the guides, as
+# the closing stage's full step does (close.tcl), then fills the rows and
+# writes 6_1_fill.odb of the eco variant.
 #
 # The ECO route of eco_route.tcl routes the changed nets with every kept
 # wire held as special wiring. The router does not see corner-to-corner
@@ -34,13 +34,16 @@ proc elapsed {} {
 log_cmd read_db $work/placed.odb
 set block [ord::get_db_block]
 
-# Guides of every net, with the flow's layer adjustments; non-default rules
-# go as in the flow's global route (grt_setup.tcl)
+# Guides, with the flow's layer adjustments; non-default rules go as in the
+# flow's global route (grt_setup.tcl). The global router routes only the
+# nets without wires, which eco.tcl took up (routed_nets.txt), and every
+# kept net keeps the base's guides: on close_08's second round it routed the
+# 361 changed nets (11,166 um) and left no signal net without a guide.
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/grt_setup.tcl
 global_connect
 log_cmd global_route -congestion_iterations 12 -allow_congestion -verbose
-puts "eco: global route of every net done ([elapsed])"
+puts "eco: global route of the changed nets done ([elapsed])"
 
 # Every signal wire off, and the access points of the base's route, over
 # which the router crashes writing its own (runs/close_03.rst)
