@@ -528,12 +528,19 @@ data net with a load over 288 ps (90% of Liberty's 320 ps) in the round's extrac
 that drives it, spans at most 40 um of half perimeter (``CLOSE_SLEW_SPAN_UM``), a half beyond that gets a buffer at
 its centre and is split in turn, and a single load farther away gets repeaters at most 40 um apart. Buffers are
 sized by their loads (``BUFx4f`` up to 4, ``BUFx6f`` up to 12, ``BUFx8`` beyond). A net within 40 um whose loads
-still fail has a weak driver: a smaller buffer becomes a ``BUFx8``, any other driver gets one beside it. The bound
+still fail has a weak driver: a smaller buffer becomes a ``BUFx8``, any other driver takes the strongest master of
+its function up to four times its drive, and only a driver with none gets a buffer beside it. A resized driver keeps
+its net and the net's extraction, so the repairs after the split time it as it will be routed, while
+``insert_buffer`` leaves the driver on the extracted net and moves the loads to a new one: in ``close_09``'s third
+round a ``BUFx4f`` beside a flop whose output read 305.5 ps left the repairs seeing the flop load its whole wire
+(hold +26.1 ps on a scan path), and the route read -21.4 ps at FF there. A net whose loads are halved keeps its
+extraction on the driver's side in the same way, so a hold path through it reads better in the repairs than it
+will be routed. The bound
 comes from the second round's extraction (signoff_11), where a ``BUFx5`` with 42 loads read 306.8 ps at 58 um
 and a ``BUFx6f`` with 32 loads 279.8 ps at 45 um, while no ``BUFx8`` on a net of 30 to 40 um read more than
 106.4 ps (32 loads). ``repair_design`` then sees the split nets without wire and takes capacitance and fanout. On the
-second round's database the split takes 14 nets with 40 buffers and one resize. Three rounds are the default
-(``CLOSE_ROUNDS`` = 3); ``close_09`` ran the third on ``close_08``'s two (``runs/close_09.rst``).
+second round's database the split takes 14 nets with 40 buffers and one resize. Four rounds are the default
+(``CLOSE_ROUNDS`` = 4); ``close_09`` ran the third and fourth on ``close_08``'s two (``runs/close_09.rst``).
 
 11. Floorplan
 =============

@@ -55,7 +55,7 @@ CLOSE_PASSES           ?= 1
 # check finds again in the next pass, around an obstruction over its gap;
 # in close_07 that cleared the old pairs and made as many new ones (close.tcl)
 CLOSE_CORNER_FEED      ?= 0
-CLOSE_ROUNDS           ?= 3
+CLOSE_ROUNDS           ?= 4
 # Router threads of a window session; the other steps run at ROUTE_CORES
 CLOSE_ROUTE_THREADS    ?= 12
 
@@ -109,7 +109,7 @@ else
 CLOSE_ROUTE_STEPS = $(call CLOSE_WINDOW_PASSES,1)
 endif
 
-# CLOSE_ROUNDS rounds, up to three: the repairs of a round time the nets that
+# CLOSE_ROUNDS rounds, up to four: the repairs of a round time the nets that
 # they change without wire, so a further round repairs again on their
 # extraction (in the single round of close_05, 30 test enable pins behind one
 # new buffer were over the slew limit after routing, when the repair session
@@ -117,9 +117,10 @@ endif
 # 324 endpoints after its full route, behind trunk buffers that it had
 # upsized and whose nets the route laid anew, and its second round left 19
 # pins over the slew limit on two nets that repair_design had buffered
-# without wire (signoff_11), so three rounds are the default: the third ran
-# first with the nets near the limit split by their pins' places
-# (slew_split.tcl).
+# without wire (signoff_11), so the third ran first with the nets near the
+# limit split by their pins' places (slew_split.tcl). Its full route left
+# one hold miss at FF (-21.4 ps, a scan input behind a gated clock's long
+# nets, which each full route lays anew), so four rounds are the default.
 # Each round is a target of its own with its database and report, and depends
 # on the close stamp, which leaves CLOSE_ROUNDS out: a further round starts
 # from the rounds before it. A round takes about 1 h 40 min with the full
@@ -147,6 +148,11 @@ $(RESULTS)/$(CLOSE_OUT)_round2.odb: $(STAMPS)/close $(RESULTS)/$(CLOSE_OUT)_roun
 $(RESULTS)/$(CLOSE_OUT)_round3.odb: ROUND = 3
 $(RESULTS)/$(CLOSE_OUT)_round3.odb: ROUND_INPUT = $(RESULTS)/$(CLOSE_OUT)_round2.odb
 $(RESULTS)/$(CLOSE_OUT)_round3.odb: $(STAMPS)/close $(RESULTS)/$(CLOSE_OUT)_round2.odb
+	$(CLOSE_ROUND)
+
+$(RESULTS)/$(CLOSE_OUT)_round4.odb: ROUND = 4
+$(RESULTS)/$(CLOSE_OUT)_round4.odb: ROUND_INPUT = $(RESULTS)/$(CLOSE_OUT)_round3.odb
+$(RESULTS)/$(CLOSE_OUT)_round4.odb: $(STAMPS)/close $(RESULTS)/$(CLOSE_OUT)_round3.odb
 	$(CLOSE_ROUND)
 
 # The last round's database and report are the stage's

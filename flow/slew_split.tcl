@@ -20,7 +20,13 @@
 #     most the bound apart;
 #   - a net within the bound whose loads still fail has a driver too weak
 #     for them: a buffer smaller than the largest of CLOSE_SLEW_BUFFERS
-#     becomes that one, any other driver gets a buffer beside it.
+#     becomes that one, any other driver takes the strongest master of its
+#     function up to four times its drive, and a driver with none gets a
+#     buffer beside it.
+# A net whose loads are halved or repeated keeps its extraction on the
+# driver's side, now with fewer loads on a shorter wire, so the repairs after
+# the split time that side slower than it will be routed: a hold path
+# through it reads better than it will.
 # A buffer is sized by its loads (CLOSE_SLEW_BUFFERS: up to 4, 12 and more
 # pins); a location inside a macro moves to the nearest point of its edge.
 
@@ -101,6 +107,44 @@ proc slew_split_chain {point item depth} {
     set input [slew_split_buffer [list $item] $at]
     slew_split_fan [lrange $input 1 2] [list $item] [expr {$depth + 1}]
     return $input
+}
+
+# The strongest master of a cell's function up to four times its drive, of
+# its Vt, outside DONT_USE_CELLS ("" for none). A resized driver keeps its
+# net and the net's extraction, so the repairs after the split time it as it
+# will be routed. A buffer beside it would not: insert_buffer leaves the
+# driver on the extracted net and moves the loads to a new one, so the
+# repairs still see the driver load the whole wire. close_09's third round
+# put a BUFx4f so beside a flop (SDFHx1) whose output read 305.5 ps: its
+# repairs read +26.1 ps of hold on a scan path from it, which the route
+# left at -21.4 ps at FF.
+proc slew_split_stronger {master} {
+    if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem drive fast suffix]} {
+        return ""
+    }
+    set best ""
+    foreach size {2 3 4 5 6 8 10 12 16} {
+        if {$size <= $drive || $size > 4 * $drive} {
+            continue
+        }
+        foreach f [list $fast "" f] {
+            set name $stem$size$f$suffix
+            if {[[ord::get_db] findMaster $name] eq "NULL"} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                set best $name
+                break
+            }
+        }
+    }
+    return $best
 }
 
 # Splits the loads (items) of the net that the pin at point drives
@@ -202,9 +246,13 @@ proc slew_split {} {
         if {[slew_split_span $point $items] <= $::slew_split_bound} {
             # A buffer smaller than the largest of CLOSE_SLEW_BUFFERS takes its
             # place; any other driver gets one beside it
+            set stronger [slew_split_stronger $master]
             if {[regexp {^BUFx([0-9]+)} $master -> drive] && [regexp {^BUFx([0-9]+)} $bigger -> largest] && $drive < $largest} {
                 [$db_driver getInst] swapMaster [[ord::get_db] findMaster $bigger]
                 puts "close: slew split resizes [[$db_driver getInst] getName] from $master to $bigger"
+            } elseif {$stronger ne ""} {
+                [$db_driver getInst] swapMaster [[ord::get_db] findMaster $stronger]
+                puts "close: slew split resizes [[$db_driver getInst] getName] from $master to $stronger"
             } else {
                 slew_split_buffer $items $point
             }
