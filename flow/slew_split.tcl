@@ -184,8 +184,16 @@ proc slew_split_fan {point items depth} {
         }
     }
     # Halves each within the bound on either side of the pin make a star,
-    # whose branches are within it
+    # whose branches are within it. A net over the margin must still change,
+    # or repair_design buffers it without wire (close_09's fourth round: a
+    # 40.1 um net with 44 loads at 288.4 ps), so at the first level each half
+    # gets a buffer at its centre
     if {!$changed} {
+        if {$depth == 0} {
+            foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+                slew_split_buffer $half [slew_split_centre $half]
+            }
+        }
         return
     }
     slew_split_fan $point $kept [expr {$depth + 1}]
