@@ -37,6 +37,10 @@ whose DRC is the routing check's markers (``runs/close_07.rst``).
 Those of ``close_08`` are the closing stage's own extraction after each of its two rounds, each with the whole die
 routed again, and its DRC the router's markers; those of ``signoff_10`` and ``signoff_11`` are the whole sign-off
 runs' on its final database after the first and the second round (``runs/close_08.rst``).
+Those of ``close_09`` are the closing stage's own extraction after its third and fourth rounds on ``close_08``'s
+two, and its DRC the router's markers; those of ``signoff_12`` and ``signoff_13`` are the whole sign-off runs' on
+the final database after each (``runs/close_09.rst``). Those of ``eco_06`` are the ECO script's own estimates
+through the new cells in its edit session on ``close_09``'s third round, not routed (``runs/eco_06.rst``).
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -72,9 +76,12 @@ close_08    closing, first round    +23.5     0.0         -29.7   none          
 signoff_10  sign-off of close_08    +23.5     0.0         -29.7   none              0       18,370
 close_08    closing, second round   +19.0     0.0         +6.4    none              0       n/a
 signoff_11  sign-off of close_08    +19.0     0.0         +6.4    none              0       18,464
+close_09    closing, third round    +21.8     0.0         -21.4   none              0       n/a
+signoff_12  sign-off of close_09    +21.8     0.0         -21.4   none              0       18,475
 eco_03      ECO on route_03, GDS    -24.0     -92.0       -29.8   n/a               0       n/a
 eco_04      ECO on route_04, GDS    -48.8     -148.0      -24.5   n/a               0       18,106
 eco_05      ECO placed on route_04  +55.6     0.0         +17.2   n/a               n/a     n/a
+eco_06      ECO placed on close_09  +93.3     0.0         +20.1   n/a               n/a     n/a
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 
 Runs that judged one class on an existing database are listed in the next table.
