@@ -514,9 +514,9 @@ full route does not fit.
 The repairs time a changed net without wire, and the full route lays the nets of every changed cell anew. In
 ``close_08``'s first round, which repaired hold to 15 ps above the limit, hold then missed by 29.7 ps at FF on 324
 endpoints, behind the register tree's root buffer, which the round had upsized and whose net the route laid with
-more resistance. The stage therefore runs two rounds, each a make target of its own: the first changes the clock
-tree (trunk upsizing, port balance, leaf splits) and repairs at 10 ps of setup and 15 ps of hold margin; the second
-repairs on the first's extraction, leaves the clock tree as it is, and repairs hold at the flow's 10 ps
+more resistance. The stage therefore runs in rounds, each a make target of its own: the first changes the clock
+tree (trunk upsizing, port balance, leaf splits) and repairs at 10 ps of setup and 15 ps of hold margin; each later
+round repairs on the one before's extraction, leaves the clock tree as it is, and repairs hold at the flow's 10 ps
 (``CLOSE_CLOCK_ROUNDS`` = 1).
 
 The resizer cannot estimate a net that it changes while a SPEF is read, so ``repair_design`` in a round times

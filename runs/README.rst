@@ -78,6 +78,8 @@ close_08    closing, second round   +19.0     0.0         +6.4    none          
 signoff_11  sign-off of close_08    +19.0     0.0         +6.4    none              0       18,464
 close_09    closing, third round    +21.8     0.0         -21.4   none              0       n/a
 signoff_12  sign-off of close_09    +21.8     0.0         -21.4   none              0       18,475
+close_09    closing, fourth round   +22.8     0.0         +9.3    none              0       n/a
+signoff_13  sign-off of close_09    +22.8     0.0         +9.3    none              0       18,476
 eco_03      ECO on route_03, GDS    -24.0     -92.0       -29.8   n/a               0       n/a
 eco_04      ECO on route_04, GDS    -48.8     -148.0      -24.5   n/a               0       18,106
 eco_05      ECO placed on route_04  +55.6     0.0         +17.2   n/a               n/a     n/a

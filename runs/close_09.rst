@@ -129,3 +129,120 @@ Routing and DRC markers             0, 0                        0, 0
 
 The project's clock tree check, the path report and the shift check were not run on the third round's database:
 the fourth round followed at once.
+
+4. The fourth round
+===================
+
+The fourth round ran on the third from the checkout at commit ``6b072d9`` (the driver resize of section 2, and a
+target for a fourth round in ``flow/close.mk``), by the round recipe of ``make -n`` with the same ``-o`` stamps, in
+two parts so that its full route waited for ``signoff_12`` to end. Its repair step read and did as given in the
+table below.
+
+===============================================  ======================================================
+Step                                             Result
+===============================================  ======================================================
+Before (the third round's own extraction)        setup +21.8 ps at SS; hold -1.4 ps at SS and -21.4 ps at FF
+                                                 (one endpoint); no slew pin over 320 ps
+Slew split                                       4 nets over 288 ps, 7 buffers; ``place23140`` resized from
+                                                 ``BUFx10`` to ``BUFx16f``; one net of 40.1 um with 44 loads
+                                                 (288.4 ps) left as it was, its halves each within 40 um
+``repair_design``                                2 slew violations, one buffer
+``repair_timing -hold``, 10 ps                   2 endpoints, 5 buffers (worst after: +10.1 ps)
+Cells added                                      13, one resized
+Nets cleared                                     22; the full route then routes every signal net
+===============================================  ======================================================
+
+The net left as it was went to ``repair_design`` over the margin; the split now buffers each half of such a net
+(commit ``c0cd27c``, not run in a round).
+
+Its full route took 73.9 min on 8 threads (router peak 36.4 GB) and left no router marker; the router's check over
+the whole die found 258 markers between two nets, 189 of them corner spacings. The round's own extraction before
+and after reads as given in the table below.
+
+=========================  ==================  ==================
+Figure                     Before              After
+=========================  ==================  ==================
+Setup WNS at SS            +21.8 ps            +22.8 ps
+Hold WNS at SS             -1.4 ps (1)         +20.6 ps
+Hold WNS at FF             -21.4 ps (1)        +9.3 ps
+Slew violations at SS      0                   0
+Capacitance violations     0                   0
+=========================  ==================  ==================
+
+5. Sign-off of the fourth round
+===============================
+
+A whole sign-off run (``signoff_13``, ``signoff run signoff/hibiscus_oam.toml -j 6 --record --out
+build/signoff/round4``, 42 min) read the fourth round's final database and GDS from the checkout at commit
+``6b072d9``. Its verdict line was the following.
+
+::
+
+    SIGNOFF PASS hibiscus_oam-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+``runs/signoff.csv`` is that run's file. Its figures are given in the table below, beside the third round's.
+
+==================================  ==========================  ==========================
+Figure                              ``signoff_12`` (round 3)    ``signoff_13`` (round 4)
+==================================  ==========================  ==========================
+Setup at SS, TT, FF                 +21.8, +201.4, +305.8 ps    +22.8, +201.7, +305.9 ps
+Hold at SS, TT, FF, both modes      -1.4, -16.8, -21.4 ps (one  +20.6, +15.2, +9.3 ps
+                                    endpoint)
+Shift setup at SS                   +811.6 ps                   +813.3 ps
+Slew and capacitance pins over      0                           0
+their limits
+Port register skew at SS            58.2 ps                     58.1 ps
+Clock pin slew at TT                41.0 ps                     38.0 ps
+Static IR drop, power               1.72%, 124.7 mW             1.72%, 124.7 mW
+Placed cells, cell area             123,885, 18,475 um2         123,898, 18,476 um2
+Routing and DRC markers             0, 0                        0, 0
+==================================  ==========================  ==========================
+
+Of the project's own checks on the fourth round's database, the Vt mix reads 4.7% SLVT of 123,869 cells (pass),
+utilization 61.4% against the 61.5% allowed (pass), and the shift through all 8 chains passes (``SCAN SHIFT PASS:
+8 chains, 20746 flops``, run beside the sign-off on its final netlist). ``scripts/check_clock_tree.tcl`` on sign-off's parasitics fails
+on 14 trunk buffer inputs over 60 ps at TT, the worst 147.2 ps at ``clkbuf_1_1_0_core_clk_regs/A`` (152.1 ps on
+``close_08``), with ``core_clk``'s insertion at SS 436.7 to 678.5 ps; the register and macro clock pins are within
+the limit (38.0 ps).
+
+6. Clock tree
+=============
+
+The project's clock tree check failed on ``close_08`` with 14 trunk buffer inputs over 60 ps at TT, the worst
+152.1 ps at ``clkbuf_1_1_0_core_clk_regs/A``, behind the register tree's root net; the rounds of this run leave
+the tree as it is. Two measurements were made for the next attempt. On the second round's database, the 2,537
+nets of the tree that a tree buffer drives into another tree buffer hold 37.8 mm of wire: 15.9 mm on M4, 16.8 mm
+on M5, 2.6 mm on M6 and 0.4 mm on M7. The root net ``clkbuf_0_core_clk_regs`` (a ``BUFx24``) runs 195 um, 86 um
+on M4 and 90 um on M5, and 36 such nets run 80 um or more. The kit's M6 and M7 have about 60% of M4's and M5's
+resistance per um (``flow/layer_rc.tcl``), so moving these nets up would take about 40% off their wire's RC, short
+of halving the 152.1 ps; repeaters on the long trunk nets are needed as well.
+
+The tree builder's ``-distance_between_buffers`` does that. The flow's clock tree step was run again on
+``route_05``'s placed database with ``CTS_BUF_DISTANCE`` = 40 um (a build folder of its own, 7.7 min, 2.4 GB), and
+both trees were timed at the slow corner on the flow's placement estimate (clock wires on M5), as given in the
+table below.
+
+=======================================  ======================  ======================
+Figure (placement estimate, SS)          Tree of ``route_05``    ``CTS_BUF_DISTANCE`` 40
+=======================================  ======================  ======================
+Tree buffers and inverters               9,373                   9,397
+Tree buffer inputs over 52 ps            45                      30
+Worst tree buffer input                  75.6 ps                 75.5 ps
+Setup skew of ``core_clk``               289.5 ps                247.9 ps
+=======================================  ======================  ======================
+
+The estimate does not see the routed trunk's slew (its worst input lies at a gated clock's root, while sign-off's
+parasitics put the register tree's root loads at 152.1 ps), so what the option does after routing is not known. It
+changes the tree from the clock tree step on, and so needs the clock tree, global route, detailed route and the
+closing rounds again: about 9 to 10 h on this machine.
+
+7. Next
+=======
+
+- The project's clock tree check: rebuild the tree with repeaters on its long trunk nets
+  (``CTS_BUF_DISTANCE``) and, through the global route, with the trunk nets on M6 and M7, then the rounds again.
+- A build from a clean clone at the last commit, which runs the four rounds with the current scripts, and its
+  sign-off with ``--record``.
+- The ECO revision on this base: its edit session, then its route, with ``ECO_ROUTE`` = full unless a sign-off
+  routing check of the held-wire route shows no corner spacing, its final step, its sign-off and views.
