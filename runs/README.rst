@@ -98,4 +98,6 @@ drt_memory          ``route_03``, first routing pass alone       43.6 GB; 29.6 G
 irv1                ``route_03``, grid with sparse rail cuts    1.62% VDD, 1.68% VSS
 views_04            ``route_04`` with the extraction and        hand-off views built, every check passes, and each
                     timing of ``signoff_04``                    fails on its bad input
+views of close_09   ``close_09``'s fourth round with the        hand-off views built, every check passes
+                    extraction of ``signoff_13``                (``runs/close_09.rst``); negative tests not run
 ==================  ==========================================  ====================================================

@@ -204,7 +204,17 @@ utilization 61.4% against the 61.5% allowed (pass), and the shift through all 8 
 8 chains, 20746 flops``, run beside the sign-off on its final netlist). ``scripts/check_clock_tree.tcl`` on sign-off's parasitics fails
 on 14 trunk buffer inputs over 60 ps at TT, the worst 147.2 ps at ``clkbuf_1_1_0_core_clk_regs/A`` (152.1 ps on
 ``close_08``), with ``core_clk``'s insertion at SS 436.7 to 678.5 ps; the register and macro clock pins are within
-the limit (38.0 ps).
+the limit (38.0 ps). ``scripts/report_paths.tcl`` on sign-off's SS parasitics reads the visited loop +27.5 ps,
+the frontier select +88.5 ps, the enqueue bus +53.7 ps in, +534.5 ps across and +176.8 ps out, north in +29.0 ps
+and south in +54.4 ps.
+
+The hand-off views of the base were then built from the fourth round's database with ``signoff_13``'s extraction
+(``make -C flow views VARIANT=base VIEWS_PARASITICS=build/signoff/round4/parasitics``, 17 min): GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF, SDC of both modes and the pin order. Every check passed (``VIEWS CHECKS PASS``): the
+GDS with 1,551 port labels at their pins, the netlist with 1,551 ports and 123,910 instances, the LEF with 1,553
+pins and equal shapes, the pin order, both SDC views, and the Liberty of each corner within 5.0 ps of the drivers'
+delay and with every endpoint within 1.0 ps of sign-off's slack. The negative tests of the view checks
+(``views-negative``) were not run on these views.
 
 6. Clock tree
 =============
