@@ -20,9 +20,12 @@ budgets. The function at the ports is specified in the interface specification (
 the design in the block specification (``doc/spec.rst``). These notes give what the chip needs to place,
 connect, clock, feed and time the block.
 
-The design is not signed off. Unless another run is named, the figures below come from the routed database of
-run ``route_04``, built from commit ``501e16e``, from its sign-off run ``signoff_04``, and from the views built
-and checked on that database in run ``views_04`` (``runs/views_04.rst``). Section 11 lists what stays open.
+The base revision is signed off. Its database is that of run ``close_09`` after its fourth closing round (build
+``run08``, flow at commit ``6b072d9``), and the whole sign-off run on it, ``signoff_13``, ended in SIGNOFF PASS
+(``runs/close_09.rst``). Unless another run is named, the figures below come from that database, from
+``signoff_13``, and from the views built and checked on it with ``signoff_13``'s extraction. Figures of the
+earlier database of ``route_04`` (``signoff_04``, ``views_04``) appear only where they are named as such. The ECO
+revision is not yet routed or signed off on this database. Section 11 lists what stays open.
 
 2. Chip-level connections
 =========================
@@ -63,7 +66,8 @@ the block.
 3. Outline and layers
 =====================
 
-The outline is given in the table below. Coordinates in these notes are in um from the die's south-west corner.
+The outline of ``close_09``, as ``signoff_13``'s placement check read it, is given in the table below. Coordinates
+in these notes are in um from the die's south-west corner.
 
 =================================  =================================================================
 Quantity                           Value
@@ -87,10 +91,10 @@ M7       Signals, and straps 0.544 um wide at 21.6 um that join M6 to the mesh
 M8, M9   Supply mesh only, 1.6 um straps at 10.8 um, VDD and VSS alternating
 =======  ======================================================================================
 
-In ``route_04`` signal wire lies on M2 to M7 (1,667,275 um, 48,797 um of it on M7), and M8 and M9 carry no
-signal. The supply pins are the M9 straps, 27 for each rail, running north to south over the core from y =
-2.151 um to y = 183.339 um. VDD straps start at x = 8.76 um and VSS straps at x = 3.36 um, each rail every
-10.8 um.
+In ``close_09`` signal wire lies on M2 to M7 (1,676,221 um, 48,133 um of it on M7, as ``signoff_13`` measured it),
+and M8 and M9 carry no signal. The supply pins are the M9 straps of the LEF view, 27 for each rail, running north
+to south over the core from y = 2.151 um to y = 183.339 um. VDD straps start at x = 8.76 um and VSS straps at
+x = 3.36 um, each rail every 10.8 um.
 
 4. Ports and pin order
 ======================
@@ -99,7 +103,7 @@ signal. The supply pins are the M9 straps, 27 for each rail, running north to so
 ----------------
 
 The block has 1,551 signal ports, one pin each, and the two supply ports of section 3. The signal pins on each
-side of the die in ``route_04`` are counted in the table below, from the pin order view of section 4.3.
+side of the die in ``close_09`` are counted in the table below, from the pin order view of section 4.3.
 
 =======  =====  =====  ==========================================
 Side     Pins   Layer  Span along the side
@@ -114,12 +118,12 @@ West     576    M6     y = 2.320 to 183.184 um
 ---------------
 
 The pins stand on the die edge in groups, as ``flow/pins.tcl`` places them. The groups are given in the table
-below, with the span that each takes in ``route_04``. Within a group the ports follow the order listed, and the
+below, with the span that each takes in ``close_09``. Within a group the ports follow the order listed, and the
 bits of a bus ascend from west to east on the north and south edges and from south to north on the west and
 east edges.
 
 ================================================  =====  ======  =====  ===========================
-Ports, in order                                   Pins   Edge    Layer  Span in ``route_04``
+Ports, in order                                   Pins   Edge    Layer  Span in ``close_09``
 ================================================  =====  ======  =====  ===========================
 ``enq_in[575:0]``                                 576    west    M6     y = 2.320 to 183.184 um
 ``enq_out[575:0]``                                576    east    M6     y = 2.320 to 183.184 um
@@ -180,27 +184,28 @@ Clock          ``func``                        ``shift``   Registers
 -----------------------------------------
 
 Every port budget of section 7 counts from the mean clock arrival at the block's port registers, not from the
-clock pin. The mean arrivals that sign-off's ``clocks`` check measured in ``signoff_04`` on the routed database
-of ``route_04`` with its own extraction are given in the table below. The spread is the largest distance of one
+clock pin. The mean arrivals that sign-off's ``clocks`` check measured in ``signoff_13`` on the database of
+``close_09`` with its own extraction are given in the table below. The spread is the largest distance of one
 port register from the mean, against sign-off's limit of 5% of the period.
 
 =============  ======  ================  ==============  ===========  ==========
 Clock          Corner  Mean arrival      Port registers  Spread       Limit
 =============  ======  ================  ==============  ===========  ==========
-``core_clk``   SS      558.5 ps          1,854           100.3 ps     62.5 ps
-``core_clk``   TT      418.6 ps          1,854           78.6 ps      62.5 ps
-``core_clk``   FF      339.0 ps          1,854           68.7 ps      62.5 ps
-``mgmt_clk``   SS      150.7 ps          83              18.3 ps      250 ps
-``mgmt_clk``   TT      111.3 ps          83              13.7 ps      250 ps
-``mgmt_clk``   FF      89.3 ps           83              10.9 ps      250 ps
+``core_clk``   SS      555.0 ps          1,854           58.1 ps      62.5 ps
+``core_clk``   TT      420.0 ps          1,854           54.2 ps      62.5 ps
+``core_clk``   FF      343.0 ps          1,854           51.0 ps      62.5 ps
+``mgmt_clk``   SS      137.4 ps          83              17.9 ps      250 ps
+``mgmt_clk``   TT      104.3 ps          83              17.0 ps      250 ps
+``mgmt_clk``   FF      85.9 ps           83              16.2 ps      250 ps
 =============  ======  ================  ==============  ===========  ==========
 
-The ``core_clk`` spread misses its limit at every corner (section 11). The registers furthest from the mean are
-those of the register port (``u_regs``), clocked up to 100 ps after it at SS. In ``shift`` the means and the port
+Every port register of both clocks is within the limit at every corner. The ``core_clk`` register furthest from
+the mean is a descriptor output register (``u_svc_arb.u_desc.output_record[11]``), clocked 58.1 ps after it at
+SS, and the ``mgmt_clk`` one is ``u_reg_cdc.req_addr[14]``, 17.9 ps after it. In ``shift`` the means and the port
 registers are the same, and the spread is within that mode's limit of 500 ps. The chip balances the neighbours'
 registers to these mean arrivals, at each corner. Where the chip's tree delivers the clock to a neighbour
 earlier or later than to the block's port registers, the outside budget of section 7 moves by the difference.
-The Liberty views (section 9) carry the clock insertion of ``route_04`` inside their arcs.
+The Liberty views (section 9) carry the clock insertion of ``close_09`` inside their arcs.
 
 6. Resets and scan test
 =======================
@@ -240,20 +245,21 @@ Both resets must be held high during shift. The tester raises ``core_rst_n`` and
 test mode each reset pin bypasses its synchronizer and drives its domain directly, and the shift SDC holds
 both at 1 by case analysis, so no reset path is timed in shift.
 
-The chains of ``route_04``, as the scan shift simulation of ``make signoff`` read them on the final netlist in
-``signoff_04``, are given in the table below. The chain order itself is written by the flow to
+The chains of ``close_09``, as the scan shift simulation (``scripts/check_scan_shift.tcl``) read them on the
+fourth round's final netlist beside ``signoff_13``, are given in the table below. The simulation shifted through
+all 8 chains and 20,746 flops with no mismatch. The chain order itself is written by the flow to
 ``scan_chains.tsv`` beside the netlist.
 
 =======  ============  =====================  ==============
-Chain    Clock         Flops in ``route_04``  Polarity
+Chain    Clock         Flops in ``close_09``  Polarity
 =======  ============  =====================  ==============
 0 to 6   ``core_clk``  2,951 each             inverting
 7        ``mgmt_clk``  89                     inverting
 =======  ============  =====================  ==============
 
 The SRAMs are not in the chains. The ECO revision adds its 8 flops to the ``core_clk`` chains, each after a chain
-flop on its own clock leaf, so those chains grow by 8 flops in all. The chain lengths of the ECO database are
-not recorded here.
+flop on its own clock leaf, so those chains grow by 8 flops in all. The ECO revision's chain lengths on
+``close_09``'s database are not recorded here yet.
 
 7. Timing budgets
 =================
@@ -262,21 +268,21 @@ The SDC of each mode sets the delays outside the block for each interface, count
 of section 5.2, with a minimum of 0 on every port. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
 output carries 10 fF. The functional budgets are given in the table below. The inside share follows the block
 specification, section 12, before derate, from a 1,250 ps cycle less 38 ps of uncertainty. The slack is the
-worst setup slack of each interface at SS in ``func``, read by ``scripts/report_paths.tcl`` on the routed
-database of ``route_04`` with the SS extraction of ``signoff_04``.
+worst setup slack of each interface at SS in ``func``, read by ``scripts/report_paths.tcl`` on the database of
+``close_09`` after its fourth round with the SS extraction of ``signoff_13``.
 
 ===========================  ============  ============  ============  ===========================  ===========
 Interface                    Clock         Input delay   Output delay  Inside                       Slack
 ===========================  ============  ============  ============  ===========================  ===========
-``enq_in`` to stage 1        ``core_clk``  688 ps                      524 ps less setup            +74.6 ps
-Stage 1 to stage 2           ``core_clk``                              1,212 ps across the die      +494.4 ps
-Stage 2 to ``enq_out``       ``core_clk``                688 ps        524 ps less clock to output  +192.7 ps
-North inputs                 ``core_clk``  563 ps                      649 ps less setup            +72.5 ps
-``ccm_ready``                ``core_clk``                563 ps        649 ps less clock to output  +460.6 ps
-``desc_ready``               ``core_clk``  500 ps                      712 ps less setup            +117.5 ps
-South outputs                ``core_clk``                500 ps        712 ps less clock to output  +372.9 ps
-Register port inputs         ``mgmt_clk``  2,500 ps                    2,462 ps of the 5 ns cycle   +1,903.6 ps
-Register port outputs        ``mgmt_clk``                2,500 ps      2,462 ps of the 5 ns cycle   +2,168.2 ps
+``enq_in`` to stage 1        ``core_clk``  688 ps                      524 ps less setup            +53.7 ps
+Stage 1 to stage 2           ``core_clk``                              1,212 ps across the die      +534.5 ps
+Stage 2 to ``enq_out``       ``core_clk``                688 ps        524 ps less clock to output  +176.8 ps
+North inputs                 ``core_clk``  563 ps                      649 ps less setup            +29.0 ps
+``ccm_ready``                ``core_clk``                563 ps        649 ps less clock to output  +426.4 ps
+``desc_ready``               ``core_clk``  500 ps                      712 ps less setup            +54.4 ps
+South outputs                ``core_clk``                500 ps        712 ps less clock to output  +418.0 ps
+Register port inputs         ``mgmt_clk``  2,500 ps                    2,462 ps of the 5 ns cycle   +1,905.5 ps
+Register port outputs        ``mgmt_clk``                2,500 ps      2,462 ps of the 5 ns cycle   +2,169.2 ps
 Scan, chains 0 to 6          ``core_clk``  500 ps        500 ps
 Scan, chain 7                ``mgmt_clk``  500 ps        500 ps
 ===========================  ============  ============  ============  ===========================  ===========
@@ -291,10 +297,10 @@ edge at any time. The chip therefore needs no timed relation between a reset and
 lengths of section 6.1.
 
 In ``shift`` both clocks run at 10 ns and every port has an input or output delay of 4,000 ps, with both resets
-held at 1. Sign-off's ``shift`` setup slack in ``signoff_04`` was +799.3 ps at SS.
+held at 1. Sign-off's ``shift`` setup slack in ``signoff_13`` was +813.3 ps at SS.
 
-The hold budget outside is the minimum delay of 0 on every port, against the mean arrival. In ``signoff_04``
-the worst hold slack on an output was +35.5 ps at FF (``enq_out[453]``), and the hold arcs of the inputs are
+The hold budget outside is the minimum delay of 0 on every port, against the mean arrival. In ``signoff_13``
+the worst hold slack on an output was +65.3 ps at FF (``enq_out[491]``), and the hold arcs of the inputs are
 given in section 9.4.
 
 8. Power feed
@@ -307,9 +313,9 @@ The block is fed from the chip's bumps directly above it, through its M9 straps.
 one checkerboard over the die, as ``flow/bumps.tcl`` (``make -C flow bumps``) lays it out on the base
 floorplan. The pattern is given in the table below.
 
-=================================  =================================================================
+=================================  =====================================================================
 Quantity                           Value
-=================================  =================================================================
+=================================  =====================================================================
 Sites                              12 columns x 7 rows of 24.72 x 26.50 um over the die
 Bump centres                       ((c + 0.5) x 24.72 um, (r + 0.5) x 26.50 um), c = 0 to 11, r = 0 to 6
 Rail of a site                     VDD where c + r is even, VSS where it is odd
@@ -317,7 +323,7 @@ Bumps                              42 VDD, 42 VSS
 Pad                                16 um wide, centred on its site
 Feed points                        62 on VDD and 59 on VSS, at each M9 strap of the rail under a pad, at
                                    the bump's height
-=================================  =================================================================
+=================================  =====================================================================
 
 The feed points are listed by layer and coordinates in the ``[power]`` table of
 ``signoff/hibiscus_oam.base.toml``, which the sign-off ``ir`` check reads. The chip places its bumps on this
@@ -333,17 +339,18 @@ outside the block and are budgeted at the chip level, and their drop adds to the
 the table below.
 
 =========================================  ====================  ==============================================
-Part of the supply path                    Budget                Measured in ``signoff_04``
+Part of the supply path                    Budget                Measured in ``signoff_13``
 =========================================  ====================  ==============================================
 Package and chip grid down to the bumps    chip level            not measured by the block
-Block grid, feed points to supply pins     2% per rail           1.64% on VDD (11.5 mV), 1.63% on VSS (11.4 mV)
+Block grid, feed points to supply pins     2% per rail           1.64% on VDD (11.5 mV), 1.72% on VSS (12.0 mV)
 =========================================  ====================  ==============================================
 
-The drop was read by sign-off's ``ir`` check on the layout of ``route_04`` at the workload's 124.4 mW at TT
-(about 178 mA, or 4.2 mA a bump). The worst VDD point lies at the ``svc_tab_1`` macro and the worst VSS point at
-the west edge (x = 9.50 um, y = 97.74 um). The SRAMs are counted with the specification's 5 mW per 256x128 and
-3 mW per 256x64 macro at full activity, so the power and the drop are estimates. Sparser feeds gave more drop
-on the layout of ``route_02``, as the table below shows (``runs/ir_feed.rst``).
+The drop was read by sign-off's ``ir`` check in ``signoff_13`` on the layout of ``close_09`` at the workload's
+124.7 mW at TT (about 178 mA, or 4.2 mA a bump). The worst VDD point lies at the ``svc_tab_1`` macro
+(x = 236.08 um, y = 44.06 um) and the worst VSS point at the west edge (x = 9.50 um, y = 97.74 um). The SRAMs
+are counted with the specification's 5 mW per 256x128 and 3 mW per 256x64 macro at full activity, so the power
+and the drop are estimates. Sparser feeds gave more drop on the layout of ``route_02``, as the table below shows
+(``runs/ir_feed.rst``).
 
 =========================================  ===================  ===================
 Feed on ``route_02``                       VDD                  VSS
@@ -363,9 +370,9 @@ The hand-off views of a revision are built by ``make -C flow views VARIANT=base`
 ``build/views/<variant>/``, from that revision's routed database. They are built, not committed. The views are
 given in the table below.
 
-=============================  ==========================================================================
+=============================  ===========================================================================
 File                           Content
-=============================  ==========================================================================
+=============================  ===========================================================================
 ``hibiscus_oam.gds``           Layout of the block with its macros, the flow's GDS byte for byte
 ``hibiscus_oam.lef``           Abstract with the outline, the signal pins on M5 and M6, the supply pins on
                                M9 and every layer obstructed over the whole die
@@ -378,7 +385,7 @@ File                           Content
 ``hibiscus_oam.shift.sdc``     in place
 ``hibiscus_oam.pins.tsv``      The pin order of section 4.3
 ``MANIFEST``                   Revision, results and parasitics used, and a checksum of every view
-=============================  ==========================================================================
+=============================  ===========================================================================
 
 ASAP7's extraction rules hold one corner, so the three SPEF files are equal. The SDC views still source the
 sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` picks the reference register of each port delay at
@@ -401,16 +408,18 @@ The revision's results are read from ``build/flow/results`` and sign-off's extra
 ``build/signoff``, unless ``VIEWS_RESULTS``, ``VIEWS_PARASITICS`` and ``VIEWS_TIMING`` name other folders.
 The views are only read from those folders, never rebuilt there.
 
-The build of run ``views_04`` on ``route_04`` is given in the table below, on 3 threads. The peak memory is that
-of the largest single process.
+The base's views were built from ``close_09``'s fourth round with ``signoff_13``'s extraction (``make -C flow views
+VARIANT=base VIEWS_PARASITICS=build/signoff/round4/parasitics``) on 3 threads. The build is given in the table
+below, beside that of run ``views_04`` on ``route_04``. The peak memory is that of the largest single process,
+and it was not measured on ``close_09``. The negative tests were not run on ``close_09``.
 
-==================================================  ============  ============
-Step                                                Time          Peak memory
-==================================================  ============  ============
-Views (``views-files``)                             8.0 min       2.23 GB
-Checks (``views-check``)                            7.0 min       2.26 GB
-Negative tests (``views-negative``)                 3.1 min       2.26 GB
-==================================================  ============  ============
+====================================  ==================  ==================  ==================
+Step                                  Time, ``close_09``  Time, ``views_04``  Peak, ``views_04``
+====================================  ==================  ==================  ==================
+Views (``views-files``)               8.7 min             8.0 min             2.23 GB
+Checks (``views-check``)              6.7 min             7.0 min             2.26 GB
+Negative tests (``views-negative``)   not run             3.1 min             2.26 GB
+====================================  ==================  ==================  ==================
 
 9.3 Checks and tolerances
 -------------------------
@@ -448,24 +457,27 @@ Liberty     Sign-off's slack at each sample's           1 ps                    
             SDC's derates
 ==========  ==========================================  ==========================  ==========================================
 
-The results of ``views_04`` are given in the table below.
+The results of the checks on the views of ``close_09`` are given in the table below. Every check passed
+(``VIEWS CHECKS PASS``).
 
 ==========  ====================================================================================
-Check       Result on ``route_04``
+Check       Result on ``close_09``
 ==========  ====================================================================================
-GDS         pass, 296.622 x 185.49 um, 1,551 port labels at their pins
+GDS         pass, the flow's GDS byte for byte, 296.622 x 185.49 um, 1,551 port labels at their
+            pins
 LEF         pass, 1,553 ports as pins with equal shapes, 9 routing layers obstructed
 Pin order   pass, 1,551 ports as in the database and the LEF
-Netlist     pass, 1,551 ports and 119,431 instances with their connections
+Netlist     pass, 1,551 ports and 123,910 instances with their connections
 SDC         pass, ``func`` 4,682 and ``shift`` 4,680 constraint lines as from the modes' own SDC
-Liberty     pass at SS, TT and FF, 78 figures each within their tolerance, the widest model
-            difference 9.0 ps at SS, 8.0 ps at TT and 7.0 ps at FF, and every sample's endpoint
-            within 1 ps of sign-off's slack
+Liberty     pass at SS, TT and FF, 82, 82 and 80 figures within their tolerance, the widest
+            model difference 9.2 ps at SS, 8.2 ps at TT and 7.2 ps at FF, and every sample's
+            endpoint within 1 ps of sign-off's slack
 ==========  ====================================================================================
 
-Each check was seen to fail on a bad copy of its view, made from the good views by
+The negative tests show each check failing on a bad copy of its view, made from the good views by
 ``scripts/write_views_faults.py`` in ``make -C flow views-negative``, which fails unless every check fails and
-names the fault. The bad inputs and the faults reported in ``views_04`` are given in the table below.
+names the fault. They were run only on the views of ``route_04`` (``runs/views_04.rst``) and were not run again
+on the views of ``close_09``. The bad inputs and the faults reported in ``views_04`` are given in the table below.
 
 ==========  ==================================================  ==============================================
 Check       Bad input                                           Fault reported
@@ -486,55 +498,56 @@ Liberty     FF setup tables of ``timebase_tick`` raised 50 ps   through the mode
 Each figure counts from the port's input delay point and from the clock's edge at its port, both ahead of the
 SDC's drivers. Setup is the data delay less the capture clock delay plus the library setup time, hold the
 capture clock delay less the data delay plus the hold time, and clock to output the output arrival after the
-launch edge with 10 fF. Sign-off's figure is the figure that its slack in ``signoff_04`` gives for the same
+launch edge with 10 fF. Sign-off's figure is the figure that its slack in ``signoff_13`` gives for the same
 path. The model carries no derate, so the SDC's 5% derate share, measured on the flat timing, is added to the
 model's figure before the two are compared, and the difference is the model's figure plus that share less
-sign-off's. The worst arc of each port family at SS for setup and clock to output, and at FF for hold, is given
-in the table below in ps. A dash stands where the family's worst arc is not the worst path at its endpoint, so
-that sign-off lists no figure of its own for it.
+sign-off's. The figures of the views of ``close_09`` are given in the table below in ps, at SS for setup and
+clock to output and at FF for hold. Each row is the worst arc of its port family that is also the worst path at
+its endpoint. Where no arc of a family is the worst path at its endpoint, the row is the family's worst arc, and
+a dash stands in place of sign-off's figure, since sign-off lists none of its own for it.
 
 ===================  ================  ======  ==========  ============  ==========  ==========
 Ports                Check             Corner  Model       Derate        Sign-off    Difference
 ===================  ================  ======  ==========  ============  ==========  ==========
-``enq_in[87]``       setup             SS          -195.8         +49.6      -145.6        -0.7
-``ccm_data[24]``     setup             SS          -251.4         +35.2      -215.1        -1.2
-``ccm_valid``        setup             SS           -58.5         +38.9       -18.5        -1.2
-``port_status[40]``  setup             SS          -194.9         +52.2      -141.4        -1.2
-``timebase_tick``    setup             SS          -383.3         +32.2           -           -
-``desc_ready``       setup             SS           -52.6         +50.9        -0.5        -1.2
-``reg_req``          setup             SS           364.8         +32.0       397.8        -1.0
-``reg_we``           setup             SS            90.8         +17.0           -           -
-``reg_addr[5]``      setup             SS           282.2         +26.7       310.0        -1.1
-``reg_wdata[1]``     setup             SS            79.6         +16.5           -           -
-``scan_in[7]``       setup             SS           -15.7         +13.8        -2.0        +0.2
-``enq_out[61]``      clock to output   SS           875.8         +43.9       920.9        -1.2
-``ccm_ready``        clock to output   SS           745.7         +37.3       783.4        -0.4
-``desc_data[1]``     clock to output   SS           819.0         +41.0       861.7        -1.7
-``desc_valid``       clock to output   SS           822.9         +41.2       864.5        -0.5
-``irq``              clock to output   SS           887.2         +44.5       934.0        -2.3
-``reg_ack``          clock to output   SS           381.3         +19.2       402.5        -2.0
-``reg_rdata[7]``     clock to output   SS           428.7         +21.4       450.5        -0.3
-``scan_out[6]``      clock to output   SS           917.6         +45.9       963.8        -0.4
-``enq_in[559]``      hold              FF           278.2         +22.7       301.1        -0.2
-``ccm_data[54]``     hold              FF           278.6         +19.1       297.7         0.0
-``ccm_valid``        hold              FF           271.5         +19.2       290.7         0.0
-``port_status[29]``  hold              FF           272.1         +19.2       291.5        -0.2
-``timebase_tick``    hold              FF           268.2         +19.3       288.2        -0.6
-``desc_ready``       hold              FF           265.2         +24.5           -           -
-``reg_req``          hold              FF           -11.4         +10.1           -           -
-``reg_we``           hold              FF            21.1          +8.3        31.9        -2.5
-``reg_addr[6]``      hold              FF            60.3          +7.1        67.5         0.0
-``reg_wdata[23]``    hold              FF            27.5          +7.7        42.2        -7.0
-``scan_in[5]``       hold              FF           269.2         +19.4       293.8        -5.2
+``enq_in[87]``       setup             SS          -170.8         +49.7      -120.8        -0.3
+``ccm_data[24]``     setup             SS          -260.3         +35.3      -223.8        -1.2
+``ccm_valid``        setup             SS            -8.6         +36.3        28.9        -1.2
+``port_status[38]``  setup             SS           -81.2         +54.4       -25.6        -1.2
+``timebase_tick``    setup             SS          -287.5         +39.9      -246.5        -1.2
+``desc_ready``       setup             SS             7.8         +57.5        66.5        -1.2
+``reg_req``          setup             SS           377.4         +31.4       409.5        -0.7
+``reg_we``           setup             SS            98.8         +16.1           -           -
+``reg_addr[7]``      setup             SS           311.6         +26.9       339.5        -1.0
+``reg_wdata[1]``     setup             SS            87.1         +15.5           -           -
+``scan_in[7]``       setup             SS            25.3         +15.0        41.2        -0.9
+``enq_out[17]``      clock to output   SS           892.5         +44.7       938.3        -1.2
+``ccm_ready``        clock to output   SS           774.6         +38.8       813.7        -0.4
+``desc_data[71]``    clock to output   SS           839.9         +42.1       885.1        -3.1
+``desc_valid``       clock to output   SS           828.8         +41.5       870.8        -0.5
+``irq``              clock to output   SS           814.8         +40.8       857.4        -1.8
+``reg_ack``          clock to output   SS           345.1         +17.4       364.9        -2.4
+``reg_rdata[13]``    clock to output   SS           418.5         +20.9       439.8        -0.4
+``scan_out[6]``      clock to output   SS           938.6         +47.0       986.0        -0.4
+``enq_in[502]``      hold              FF           271.7         +24.0       297.1        -1.3
+``ccm_data[58]``     hold              FF           277.8         +22.9       301.4        -0.7
+``ccm_valid``        hold              FF           276.3         +23.0       299.6        -0.3
+``port_status[6]``   hold              FF           278.8         +22.4       301.5        -0.3
+``timebase_tick``    hold              FF           249.7         +24.0       274.1        -0.3
+``desc_ready``       hold              FF           261.9         +26.9       289.1        -0.3
+``reg_req``          hold              FF           -13.8          +9.7           -           -
+``reg_we``           hold              FF            18.8          +8.0        28.6        -1.9
+``reg_addr[12]``     hold              FF            43.8          +8.4        52.2         0.0
+``reg_wdata[23]``    hold              FF            23.6          +7.5        38.3        -7.2
+``scan_in[5]``       hold              FF           275.3         +23.3       300.0        -1.4
 ===================  ================  ======  ==========  ============  ==========  ==========
 
-The model and sign-off agree within 2.4 ps on every setup and clock to output row. The hold arcs of
-``reg_wdata``, ``reg_we`` and ``scan_in`` read 2.5 to 7.0 ps below sign-off at FF, and up to 9.0 ps at SS,
-within the drivers' delay into the lumped pin capacitance that the tolerance allows. The model is that much
-optimistic for hold there, so the chip should keep 10 ps of hold margin on those ports when it times the block
-by its model. The derate share is the block's own OCV, 7 to 52 ps a figure over the three corners. A chip that
-times the block by its model without a derate on the model's arcs loses that much margin against the block's
-sign-off.
+The model and sign-off agree within 3.1 ps on every setup and clock to output row. The hold arc of
+``reg_wdata`` reads 7.2 ps below sign-off at FF and 9.2 ps at SS, within the drivers' delay into the lumped pin
+capacitance that the tolerance allows, and every other hold row is within 1.9 ps at FF. The model is that much
+optimistic for hold there, so the chip should keep 10 ps of hold margin on ``reg_wdata`` when it times the block
+by its model. The derate share is the block's own OCV, 7.1 to 57.5 ps a figure over the three corners. A chip
+that times the block by its model without a derate on the model's arcs loses that much margin against the
+block's sign-off.
 
 10. Revisions
 =============
@@ -584,26 +597,39 @@ unit are the same in both. In the ECO revision an AIS root can wait behind the L
 
 The ECO revision's RTL patch passes its 17 bench runs in both revisions, and its workload trace equals the
 recorded one, as in the base. Its database is built by the ECO scripts of ``flow/`` on the routed base
-database. Its sign-off under its own configuration is not yet recorded, and its views have not been built or
-checked. Its clock insertion, chain lengths and Liberty figures are therefore not given here, and those of the
-base revision stand for it only where the change leaves them alone.
+database. On ``close_09``'s database the ECO revision has not yet been routed or signed off, and its views have
+not been built or checked. The ECO revision's figures on ``close_09`` are not recorded here yet. Its timing, slew,
+cell counts, clock insertion, chain lengths and Liberty figures are therefore not given, and those of the base
+revision stand for it only where the change leaves them alone.
 
 11. Open items
 ==============
 
-The design is not signed off. ``signoff_04`` ended in SIGNOFF FAIL, and the misses that stand are the rows of
-``signoff/pending``, given in the table below with their figures on ``route_04``.
+The base revision is signed off. ``signoff_13`` ended in SIGNOFF PASS with 28 checks passed, and it wrote its
+figures to ``runs/signoff.csv``. The rows that stand in ``signoff/pending`` are given in the table below. The
+base's only row is the project's own clock tree check, and the other rows are the ECO revision's.
 
-===============  ===============================================================================================
-Row              Miss on ``route_04``
-===============  ===============================================================================================
-``electrical``   Data slew over Liberty's 320 ps on 223 pins at SS (worst 462.6 ps), 96 at TT and 98 at FF.
-                 Capacitance is met
-``clocks``       Port register skew 100.3 ps at SS against 62.5 ps (34 of 1,854 port registers), 78.6 ps at TT
-                 and 68.7 ps at FF (section 5.2). Clock slew at the register pins is met
-``record``       No recorded sign-off figures yet, for want of a passing run
-===============  ===============================================================================================
+===============================  ================================================================================
+Row                              Miss
+===============================  ================================================================================
+``clock_tree``                   Base, the project's own check. Clock slew over the specification's 60 ps at TT
+                                 on 14 inputs of trunk buffers, worst 147.2 ps at
+                                 ``clkbuf_1_1_0_core_clk_regs/A``, read by ``scripts/check_clock_tree.tcl`` on
+                                 ``signoff_13``'s parasitics. The register and macro clock pins are within the
+                                 limit (38.0 ps, ``signoff_13``)
+``hibiscus_oam-eco:slack``       ECO revision, not yet measured on ``close_09``. On ``route_04`` (``eco_04``)
+                                 setup missed by 48.8 ps at SS on 7 endpoints and hold by 24.5 ps at FF on 13
+                                 endpoints, into the LCK-pending flags
+``hibiscus_oam-eco:electrical``  ECO revision, not yet measured on ``close_09``. On ``route_04`` (``eco_04``)
+                                 data slew was over 320 ps on 256 pins at SS, 6 of them on the ECO's new drivers
+``hibiscus_oam-eco:goals``       ECO revision, not yet measured. The count of cells added and moved comes from a
+                                 whole sign-off run of the ECO revision, which has not been made
+===============================  ================================================================================
 
-The ECO revision's sign-off and views are not yet recorded (section 10.3). The SDC views depend on the sign-off
-command's ``sdc.tcl`` (section 9.1). The LEF's obstructions cover the pins' own layers over the whole die,
-including the pins, and no chip-level route has yet reached them.
+Sign-off's timing, electrical and clock checks in ``signoff_13`` passed with the trunk slews of the
+``clock_tree`` row in place. The ECO revision's sign-off and views on ``close_09`` are not yet recorded (section
+10.3). The negative tests of the view checks were run only on the views of ``route_04`` (section 9.3). The four
+closing rounds of ``close_09``'s database ran at four commits of the flow, and a build from a clean checkout at
+the last commit, which runs all four rounds with the current scripts, has not been run. The SDC views depend on
+the sign-off command's ``sdc.tcl`` (section 9.1). The LEF's obstructions cover the pins' own layers over the
+whole die, including the pins, and no chip-level route has yet reached them.

@@ -247,11 +247,57 @@ parasitics put the register tree's root loads at 152.1 ps), so what the option d
 changes the tree from the clock tree step on, and so needs the clock tree, global route, detailed route and the
 closing rounds again: about 9 to 10 h on this machine.
 
+On the fourth round's database, with ``signoff_13``'s TT extraction, the 14 pins over 60 ps lie on six nets, each
+driven by a trunk buffer whose loads stand 23 to 90 um away. The tree builder put them there: on the clock tree
+step's database (``4_1_cts.odb`` of build ``run08``) four of these drivers, the ones looked up there, stand at the same
+places within 0.6 um, and the closing rounds only upsized them. The nets are given in the table below, with the resistance of
+the extracted wire from the driver to the worst load and the Elmore delay to it (the sum over that path of each
+resistor times the capacitance beyond it), read from the SPEF by a script of this run.
+
+===========================================================  ==============  =================  ========  =======
+Net (driver at)                                              Pins over       Worst pin          R to it   Elmore
+                                                             60 ps                                        delay
+===========================================================  ==============  =================  ========  =======
+``clknet_0_core_clk_regs`` (148.3, 93.2)                     2 of 2          147.2 ps           3,152 Ω   30.9 ps
+``clknet_5_7_0_core_clk_regs`` (114.5, 91.5)                 4 of 4          100.6 ps           2,406 Ω   16.0 ps
+``clknet_5_5_0_core_clk_regs`` (127.3, 61.3)                 4 of 4          93.2 ps            2,264 Ω   13.2 ps
+``clknet_0_u_walker.u_frontier.g_level[4].g_slot[2]``        1 of 2          85.8 ps            3,057 Ω   20.9 ps
+``.gclk_clone1`` (131.9, 110.7)
+``clknet_5_26_0_core_clk`` (176.6, 121.0)                    1 of 2          78.0 ps            2,672 Ω   12.3 ps
+``clknet_5_1_0_core_clk_regs`` (55.8, 56.4)                  2 of 4          69.2 ps            2,112 Ω   13.1 ps
+===========================================================  ==============  =================  ========  =======
+
+On one net the slew follows the Elmore delay: the loads of ``clknet_5_1_0_core_clk_regs`` at 5.4, 9.3 and 13.1 ps
+read 35.7, 52.7 and 69.2 ps, about 10 ps plus 4.5 times the delay, so a pin within 60 ps needs about 11 ps or
+less. A repeater halfway along a branch cuts the Elmore delay of each half to about a quarter, so one repeater
+on each branch of these six nets would bring every pin under the limit, while M6 and M7 alone (about 40% off)
+would not. The repeaters add a buffer's delay to the sinks below them, so a repair must give every branch of a
+net the same repeater to keep the net's branches balanced, and the rounds after it must time the new nets with
+wire: the closing stage times the nets it changes without wire until the extraction after the route, as when
+``close_06``'s one trunk buffer on the root net, timed so, lay on its worst setup path after the route (-49.3 ps,
+``runs/close_06.rst``).
+
+Two more settings of the tree builder were tried on ``route_05``'s placed database as above (build folders of
+their own, 8 min and 2.5 GB each), with the same estimate; neither shortens the register tree's root net, whose
+loads the builder places at the two halves of the die:
+
+=======================================  ==========================  ==========================
+Figure (placement estimate, SS)          ``-tree_buf BUFx16f`` and   Branching point buffers
+                                         buffers at 40 um            and buffers at 30 um
+=======================================  ==========================  ==========================
+Tree buffer inputs over 52 ps            28                          43
+Worst tree buffer input                  76.8 ps at                  75.6 ps at a gated
+                                         ``clkbuf_1_1_0_core_clk``   clock's root
+                                         ``_regs/A``
+Setup skew of ``core_clk``               248.6 ps                    273.3 ps
+=======================================  ==========================  ==========================
+
 7. Next
 =======
 
-- The project's clock tree check: rebuild the tree with repeaters on its long trunk nets
-  (``CTS_BUF_DISTANCE``) and, through the global route, with the trunk nets on M6 and M7, then the rounds again.
+- The project's clock tree check: one repeater on each branch of the six nets above, in a round that changes
+  the clock tree, and a round after it that repairs on the extraction of its route (two full routes, about
+  3.5 h), then sign-off and the ECO again on the new database.
 - A build from a clean clone at the last commit, which runs the four rounds with the current scripts, and its
   sign-off with ``--record``.
 - The ECO revision on this base: its edit session, then its route, with ``ECO_ROUTE`` = full unless a sign-off
