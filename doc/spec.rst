@@ -492,6 +492,22 @@ the extracted wires after each, since an upsized buffer keeps its nets. On ``rou
 there the wire, not the driver, sets the slew, and only a repeater on the trunk's route would take it below the
 limit (``runs/close_08.rst``).
 
+On ``close_09``'s fourth round the project's clock tree check still read 14 inputs of tree buffers over 60 ps at
+TT, all on six trunk nets whose drivers the tree builder had placed 23 to 90 um from their loads. Their slew
+follows the Elmore delay of the wire to the pin, about 10 ps plus 4.5 times that delay at TT, and the worst pins
+lay behind 12.3 to 30.9 ps, where about 11 ps meets the limit (``runs/close_09.rst``). Before the upsizing, the
+stage therefore puts repeaters on such nets (``flow/trunk_repeat.tcl``). A trunk net, whose loads are all inputs
+of the tree's buffers, inverters or gates, with a load over 52 ps at SS has its loads halved along the longer side
+of their box until each group spans at most 30 um of half perimeter (``CLOSE_TRUNK_GROUP_UM``), and every group,
+the near ones too, gets a ``BUFx16f`` halfway from the driver to its centre (``CLOSE_TRUNK_REPEATER``). A repeater
+halfway cuts the Elmore delay of each half to about a quarter. Every load of the net is then one buffer further
+from the root, so the net's branches stay balanced against each other, while the net's subtree moves against the
+rest of the tree by a repeater's delay less the wire delay that it takes off. The repairs time the repeaters' nets
+without wire, so the second round, on the extraction of the first round's route, changes the tree again where it
+still fails (``CLOSE_CLOCK_ROUNDS`` = 2). The repeaters have not yet run in a round; on ``close_09``'s fourth-round
+database with that round's extraction, in a session of its own that was not routed, they took 29 repeaters on 14
+nets, the six of the check among them.
+
 The closing stage extracts each round's input in a session that writes no database: OpenRCX orders every wire again
 and drops the router's patch rectangles on the way (``route_05``'s database: 235,267 patches before its
 extraction, none after), and a database written after it fails the kit's enclosure rules at the first via layer.
@@ -514,10 +530,11 @@ full route does not fit.
 The repairs time a changed net without wire, and the full route lays the nets of every changed cell anew. In
 ``close_08``'s first round, which repaired hold to 15 ps above the limit, hold then missed by 29.7 ps at FF on 324
 endpoints, behind the register tree's root buffer, which the round had upsized and whose net the route laid with
-more resistance. The stage therefore runs in rounds, each a make target of its own: the first changes the clock
-tree (trunk upsizing, port balance, leaf splits) and repairs at 10 ps of setup and 15 ps of hold margin; each later
-round repairs on the one before's extraction, leaves the clock tree as it is, and repairs hold at the flow's 10 ps
-(``CLOSE_CLOCK_ROUNDS`` = 1).
+more resistance. The stage therefore runs in rounds, each a make target of its own: the first two change the clock
+tree (trunk repeaters, trunk upsizing, port balance, leaf splits) and repair at 10 ps of setup and 15 ps of hold
+margin, the second on the extraction of the first's route; each later round repairs on the one before's
+extraction, leaves the clock tree as it is, and repairs hold at the flow's 10 ps (``CLOSE_CLOCK_ROUNDS`` = 2;
+``close_08`` and ``close_09`` ran with one such round and without the repeaters).
 
 The resizer cannot estimate a net that it changes while a SPEF is read, so ``repair_design`` in a round times
 each net it buffers without wire. In ``close_08``'s second round it put a ``BUFx3`` beside the driver of a 113 um

@@ -78,7 +78,7 @@ PLACE_INPUTS     = $(addprefix $(FLOW_DIR)/,place.tcl layer_rc.tcl)
 CTS_INPUTS       = $(addprefix $(FLOW_DIR)/,cts.tcl cts_repair.tcl) $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 GRT_INPUTS       = $(addprefix $(FLOW_DIR)/,grt_setup.tcl grt.tcl)
 ROUTE_INPUTS     =
-CLOSE_INPUTS     = $(addprefix $(FLOW_DIR)/,close.tcl slew_split.tcl wire_patches.tcl grt_setup.tcl)
+CLOSE_INPUTS     = $(addprefix $(FLOW_DIR)/,close.tcl slew_split.tcl trunk_repeat.tcl wire_patches.tcl grt_setup.tcl)
 FINAL_INPUTS     = $(FLOW_DIR)/final.tcl
 
 $(STAMPS)/synth: FORCE

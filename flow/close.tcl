@@ -18,6 +18,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/wire_patches.tcl
 source $::env(FLOW_DIR)/slew_split.tcl
+source $::env(FLOW_DIR)/trunk_repeat.tcl
 
 set step    $::env(CLOSE_STEP)
 # Threads of the window sessions' router (close.mk)
@@ -29,7 +30,7 @@ if {![info exists ::env(CLOSE_ROUND)]} {
     set ::env(CLOSE_ROUND) 1
 }
 if {![info exists ::env(CLOSE_CLOCK_ROUNDS)]} {
-    set ::env(CLOSE_CLOCK_ROUNDS) 1
+    set ::env(CLOSE_CLOCK_ROUNDS) 2
 }
 # Threads of the full step's router (close.mk)
 if {![info exists ::env(CLOSE_FULL_THREADS)]} {
@@ -759,11 +760,15 @@ if {$step eq "repair"} {
     # round would have upsized 9 more trunk buffers and moved 57 more port
     # registers, which sign-off had passed after the first (60.9 ps at SS)
     if {$::env(CLOSE_ROUND) <= $::env(CLOSE_CLOCK_ROUNDS)} {
+        # Repeaters on the slow trunk nets first (trunk_repeat.tcl); the
+        # upsizing then takes the drivers whose extracted nets stay slow
+        note trunk_repeat [trunk_repeat]
         upsize_clock_trunks
         balance_port_registers
         repair_clock_pin_slew
     } else {
         puts "close: round $::env(CLOSE_ROUND) leaves the clock tree as it is"
+        note trunk_repeat {0 0}
         note trunk {0 0}
     }
 

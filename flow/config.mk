@@ -168,6 +168,16 @@ export CLOSE_CLOCK_SLEW_BUFFER = BUFx8_ASAP7_75t_L
 export CLOSE_TRUNK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOSE_TRUNK_STEPS   = 3
 
+# Trunk nets of the tree (every load a tree buffer, inverter or gate) with a
+# load over CLOSE_CLOCK_SLEW_PS at the slow corner get one
+# CLOSE_TRUNK_REPEATER halfway to each group of loads, the groups no wider
+# than CLOSE_TRUNK_GROUP_UM of half perimeter, ahead of the upsizing
+# (trunk_repeat.tcl). close_09's fourth round left 14 pins over 60 ps at TT
+# on six such nets whose loads stand 23 to 90 um from their drivers, where
+# upsizing had left BUFx24 drivers (runs/close_09.rst)
+export CLOSE_TRUNK_REPEATER = BUFx16f_ASAP7_75t_L
+export CLOSE_TRUNK_GROUP_UM = 30
+
 # Margins of the closing repairs in ps, above the flow's: the stage routes
 # every net again (CLOSE_ROUTE = full), and changed nets are timed without
 # wire until the extraction after it; close_07's first round repaired hold
@@ -178,11 +188,15 @@ export CLOSE_TRUNK_STEPS   = 3
 export CLOSE_SETUP_MARGIN_PS = 10
 export CLOSE_HOLD_MARGIN_PS  = 15
 
-# Rounds that change the clock tree (trunk upsizing, port balance, leaf
-# splits); later rounds repair data paths only, hold at HOLD_SLACK_MARGIN.
-# close_08's first round left the port skew at 60.9 ps in signoff_10, and
-# its route moved hold by as much as 44.7 ps behind the trunk nets it laid anew.
-export CLOSE_CLOCK_ROUNDS = 1
+# Rounds that change the clock tree (trunk repeaters, trunk upsizing, port
+# balance, leaf splits); later rounds repair data paths only, hold at
+# HOLD_SLACK_MARGIN. close_08's first round left the port skew at 60.9 ps in
+# signoff_10, and its route moved hold by as much as 44.7 ps behind the
+# trunk nets it laid anew. The trunk repeaters' nets are timed without wire
+# in the round that makes them, so the second round, on the extraction of
+# the first one's route, changes the tree again where it still fails
+# (close_08 and close_09 ran with 1 and no repeaters)
+export CLOSE_CLOCK_ROUNDS = 2
 
 # Data nets with a load over (100 - SLEW_MARGIN) percent of the slew limit
 # in the round's extraction are buffered before repair_design, so that no

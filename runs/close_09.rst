@@ -277,6 +277,13 @@ wire: the closing stage times the nets it changes without wire until the extract
 ``close_06``'s one trunk buffer on the root net, timed so, lay on its worst setup path after the route (-49.3 ps,
 ``runs/close_06.rst``).
 
+The closing stage now does so in the rounds that change the tree (``flow/trunk_repeat.tcl``,
+``doc/spec.rst``, section 10.4): every group of a slow trunk net's loads, at most 30 um
+across, gets a ``BUFx16f`` halfway from the driver. Run alone on the fourth round's database with the round's own
+extraction (a session that wrote a scratch database, not routed), it found 14 trunk nets with a load over 52 ps at
+SS, the six above among them, and put 29 repeaters on them: two each on the register tree's root net and on
+``clknet_5_5_0_core_clk_regs``, one on ``clknet_5_7_0_core_clk_regs``, whose four loads lie within 30 um.
+
 Two more settings of the tree builder were tried on ``route_05``'s placed database as above (build folders of
 their own, 8 min and 2.5 GB each), with the same estimate; neither shortens the register tree's root net, whose
 loads the builder places at the two halves of the die:
