@@ -5,7 +5,8 @@
 # Included by flow/Makefile after its own settings. Run from anywhere:
 #   make -C flow eco           patched synthesis, ECO database, GDS, checks
 #   make -C flow eco-synth     synthesis of the patched RTL copy
-#   make -C flow eco-layout    eco.tcl on the base 6_final.odb, final reports
+#   make -C flow eco-layout    eco.tcl on the base 6_final.odb, route, closing
+#                              round, final reports
 #   make -C flow eco-gds       GDS of the ECO database
 #   make -C flow eco-check     cell count against the base, scan shift
 # BASE names the base results folder; every ECO file goes to the eco variant.
@@ -109,20 +110,22 @@ $(ECO_WORK)/eco_reference.json: $(BUILD)/results/asap7/hibiscus_oam/eco_ref/1_2_
 # ECO database, final reports and GDS
 # ----------------------------------------------------------------------------
 
-# Three sessions of the flow's 'run' target: eco.tcl edits, places, clocks
-# and stitches the base's 6_final.odb, sizes the new gates and buffers hold
-# on the base's 6_final.spef, and proves the result; eco_route.tcl
-# routes the changed nets in a scratch session where every other net is
-# special, and in up to four more passes only the nets at the markers of the
-# pass before and their neighbours; eco_finish.tcl takes their wires back,
-# fills and writes 6_1_fill.odb with the base's SDC. The flow's final report
-# step then writes 6_final.odb, .v, .def and the extraction, as in the base.
-# ECO_ROUTE = full runs eco_full.tcl in place of eco_route.tcl and
-# eco_finish.tcl: a global route of the changed nets and a detailed route of
-# the whole die from the guides, as the closing stage's full step, since the
-# router does not see corner spacings against held wiring (eco_full.tcl).
-# It takes the flow's route memory (36 GB) at ECO_FULL_THREADS.
-ECO_ROUTE        ?= incremental
+# Sessions of the flow's 'run' target: eco.tcl edits, places, clocks and
+# stitches the base's 6_final.odb, sizes the new gates and buffers hold on
+# the base's 6_final.spef, and proves the result. The route then runs in one
+# of two ways, each writing 6_1_fill.odb with the base's SDC, which becomes
+# 6_1_route.odb. ECO_ROUTE = full, the default, runs eco_full.tcl: a global
+# route of the changed nets and a detailed route of the whole die from the
+# guides, as the closing stage's full step, since the router does not see
+# corner spacings against held wiring (eco_full.tcl). On close_09's fourth
+# round it routed with no marker in 72 min on ECO_FULL_THREADS = 8, at a
+# router peak of 39.2 GB (runs/eco_07.rst). ECO_ROUTE = incremental runs
+# eco_route.tcl, which routes the changed nets in a scratch session where
+# every other net is special, and in up to four more passes only the nets at
+# the markers of the pass before and their neighbours, then eco_finish.tcl,
+# which takes their wires back and fills; it fits about 11 GB, but leaves
+# the corner spacings of held wiring to sign-off.
+ECO_ROUTE        ?= full
 ECO_FULL_THREADS ?= 8
 ECO_CORES ?= 4
 ECO_RUN    = $(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_CORES) \
@@ -130,11 +133,11 @@ ECO_RUN    = $(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_COR
 
 eco-layout: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BASE)/6_final.odb $(BASE)/6_final.spef $(BASE)/scan_chains.tsv $(ECO_JSON) $(FLOW_DIR)/eco_patch.py \
-                             $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_finish.tcl eco_full.tcl wire_patches.tcl grt_setup.tcl)
+$(ECO_RESULTS)/6_1_route.odb: $(BASE)/6_final.odb $(BASE)/6_final.spef $(BASE)/scan_chains.tsv $(ECO_JSON) $(FLOW_DIR)/eco_patch.py \
+                              $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_finish.tcl eco_full.tcl wire_patches.tcl grt_setup.tcl)
 	rm -rf $(ECO_WORK)/proof $(ECO_WORK)/final_proof $(ECO_WORK)/placed.odb $(ECO_WORK)/route_in.def \
 	  $(ECO_WORK)/route_out.def $(ECO_WORK)/route_pass*.def $(ECO_WORK)/routed_pass*.txt $(ECO_WORK)/route_drc*.rpt \
-	  $(ECO_WORK)/route_full.rpt $(ECO_WORK)/estimate_*.spef $(ECO_WORK)/timing_*.spef $@
+	  $(ECO_WORK)/route_full.rpt $(ECO_WORK)/estimate_*.spef $(ECO_WORK)/timing_*.spef $(ECO_RESULTS)/6_1_fill.odb $@
 	$(call ECO_RUN,eco.tcl)
 	test -s $(ECO_WORK)/route_in.def
 ifeq ($(ECO_ROUTE),full)
@@ -147,9 +150,48 @@ else
 	test -s $(ECO_WORK)/route_out.def
 	$(call ECO_RUN,eco_finish.tcl)
 endif
-	test -s $@
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	mv $(ECO_RESULTS)/6_1_fill.odb $@
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+# ECO_CLOSE_ROUNDS rounds of the closing stage (close.tcl, as close.mk runs
+# it) on the routed ECO database: extraction, repairs, a full route from the
+# guides, the whole-die check and the finish step, each round on the one
+# before's extraction. The eco.tcl repairs time the changed nets on the
+# placement estimate, and a full route lays every net anew: on close_09's
+# fourth round the routed ECO database read hold -9.3 ps at FF on one scan
+# input and 21 pins over the slew limit at SS on one net that had taken two
+# new loads (runs/eco_07.rst), so one round repairs them on the route's own
+# extraction. The rounds leave the clock tree as it is (CLOSE_CLOCK_ROUNDS
+# = 0), since the ECO keeps the base's tree ([frozen] of
+# signoff/hibiscus_oam.eco.toml), and repair hold at the flow's margin.
+# ECO_CLOSE_ROUNDS = 0 takes the routed database as it is.
+ECO_CLOSE_ROUNDS ?= 1
+ECO_CLOSE_OUT     = 6_1_close
+ECO_CLOSE_WORK    = $(BUILD)/objects/asap7/hibiscus_oam/eco/$(ECO_CLOSE_OUT)
+ECO_CLOSE_RUN     = $(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ROUTE_CORES) \
+                    CLOSE_OUT=$(ECO_CLOSE_OUT) CLOSE_CLOCK_ROUNDS=0 CLOSE_PASSES=1 \
+                    CLOSE_FULL_THREADS=$(CLOSE_FULL_THREADS) CLOSE_CLOCK_SLEW_TREE=$(CLOSE_CLOCK_SLEW_TREE) \
+                    RUN_SCRIPT=$(FLOW_DIR)/close.tcl
+
+$(ECO_RESULTS)/$(ECO_CLOSE_OUT).odb: $(ECO_RESULTS)/6_1_route.odb $(CLOSE_INPUTS)
+	rm -f $@
+	cp $< $(ECO_RESULTS)/$(ECO_CLOSE_OUT)_input.odb
+	for round in $$(seq 1 $(ECO_CLOSE_ROUNDS)); do \
+	  input=$(ECO_RESULTS)/$(ECO_CLOSE_OUT)_input.odb; \
+	  $(ECO_CLOSE_RUN) CLOSE_STEP=extract CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_extract run || exit 1; \
+	  $(ECO_CLOSE_RUN) CLOSE_STEP=repair CLOSE_INPUT=$$input CLOSE_ROUND=$$round RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_repair run || exit 1; \
+	  $(ECO_CLOSE_RUN) CLOSE_STEP=full RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_full run || exit 1; \
+	  $(ECO_CLOSE_RUN) CLOSE_STEP=plan CLOSE_PASS=1 RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_plan1 run || exit 1; \
+	  $(ECO_CLOSE_RUN) CLOSE_STEP=finish RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_finish run || exit 1; \
+	  test -s $(ECO_REPORTS)/$(ECO_CLOSE_OUT).rpt || exit 1; \
+	  cp $(ECO_REPORTS)/$(ECO_CLOSE_OUT).rpt $(ECO_REPORTS)/$(ECO_CLOSE_OUT)_round$$round.rpt; \
+	  cp $(ECO_RESULTS)/$(ECO_CLOSE_OUT).odb $$input; \
+	done
+	cp $(ECO_RESULTS)/$(ECO_CLOSE_OUT)_input.odb $@
+
+# The flow's final report step reads 6_1_fill.odb
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/$(ECO_CLOSE_OUT).odb
+	cp $< $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(ECO_CORES) do-6_final.sdc do-6_report
 
 eco-gds: $(ECO_RESULTS)/6_final.gds

@@ -52,7 +52,7 @@ max    = 0
 # Bench run and feed points as in the base: the ECO keeps the floorplan, the
 # grid and the bumps of flow/bumps.tcl
 [power]
-workload = "test=workload"
+workload = "test=workload,eco"
 sources.VDD = [
     ["M9",   9.560,  13.249],
     ["M9",   9.560,  66.246],
