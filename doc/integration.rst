@@ -25,7 +25,8 @@ The base revision is signed off. Its database is that of run ``close_09`` after 
 (``runs/close_09.rst``). Unless another run is named, the figures below come from that database, from
 ``signoff_13``, and from the views built and checked on it with ``signoff_13``'s extraction. Figures of the
 earlier database of ``route_04`` (``signoff_04``, ``views_04``) appear only where they are named as such. The ECO
-revision is not yet routed or signed off on this database. Section 11 lists what stays open.
+revision was built on this database in run ``eco_07``, and its sign-off run ``signoff_15`` ended in SIGNOFF PASS
+(``runs/eco_07.rst``). Section 11 lists what stays open.
 
 2. Chip-level connections
 =========================
@@ -258,8 +259,8 @@ Chain    Clock         Flops in ``close_09``  Polarity
 =======  ============  =====================  ==============
 
 The SRAMs are not in the chains. The ECO revision adds its 8 flops to the ``core_clk`` chains, each after a chain
-flop on its own clock leaf, so those chains grow by 8 flops in all. The ECO revision's chain lengths on
-``close_09``'s database are not recorded here yet.
+flop on its own clock leaf: chain 4 grows by six flops and chain 3 by two (``eco_07``), and the scan shift check
+passed on all 8 chains and 20,754 flops of the ECO netlist.
 
 7. Timing budgets
 =================
@@ -411,14 +412,14 @@ The views are only read from those folders, never rebuilt there.
 The base's views were built from ``close_09``'s fourth round with ``signoff_13``'s extraction (``make -C flow views
 VARIANT=base VIEWS_PARASITICS=build/signoff/round4/parasitics``) on 3 threads. The build is given in the table
 below, beside that of run ``views_04`` on ``route_04``. The peak memory is that of the largest single process,
-and it was not measured on ``close_09``. The negative tests were not run on ``close_09``.
+and it was not measured on ``close_09``. The negative tests on ``close_09`` ran later and their time was not read.
 
 ====================================  ==================  ==================  ==================
 Step                                  Time, ``close_09``  Time, ``views_04``  Peak, ``views_04``
 ====================================  ==================  ==================  ==================
 Views (``views-files``)               8.7 min             8.0 min             2.23 GB
 Checks (``views-check``)              6.7 min             7.0 min             2.26 GB
-Negative tests (``views-negative``)   not run             3.1 min             2.26 GB
+Negative tests (``views-negative``)   not read            3.1 min             2.26 GB
 ====================================  ==================  ==================  ==================
 
 9.3 Checks and tolerances
@@ -476,8 +477,9 @@ Liberty     pass at SS, TT and FF, 82, 82 and 80 figures within their tolerance,
 
 The negative tests show each check failing on a bad copy of its view, made from the good views by
 ``scripts/write_views_faults.py`` in ``make -C flow views-negative``, which fails unless every check fails and
-names the fault. They were run only on the views of ``route_04`` (``runs/views_04.rst``) and were not run again
-on the views of ``close_09``. The bad inputs and the faults reported in ``views_04`` are given in the table below.
+names the fault. They ran on the views of ``route_04`` (``runs/views_04.rst``) and again on those of ``close_09``,
+where each check failed on its bad input and named its fault (``VIEWS NEGATIVE PASS``, ``runs/close_09.rst``). The
+bad inputs and the faults reported in ``views_04`` are given in the table below.
 
 ==========  ==================================================  ==============================================
 Check       Bad input                                           Fault reported
@@ -597,39 +599,35 @@ unit are the same in both. In the ECO revision an AIS root can wait behind the L
 
 The ECO revision's RTL patch passes its 17 bench runs in both revisions, and its workload trace equals the
 recorded one, as in the base. Its database is built by the ECO scripts of ``flow/`` on the routed base
-database. On ``close_09``'s database the ECO revision has not yet been routed or signed off, and its views have
-not been built or checked. The ECO revision's figures on ``close_09`` are not recorded here yet. Its timing, slew,
-cell counts, clock insertion, chain lengths and Liberty figures are therefore not given, and those of the base
-revision stand for it only where the change leaves them alone.
+database. On ``close_09``'s database (run ``eco_07``, ``runs/eco_07.rst``) the script added 84 cells and removed
+60, the whole die was routed again, and one round of the closing stage, which leaves the clock tree alone, added
+33 more cells (117 in all against the base, none moved). ``signoff_15`` ended in SIGNOFF PASS for
+``hibiscus_oam-eco``: setup +19.5 ps at SS, hold +9.1 ps at FF, port register skew 60.3 ps at SS for
+``core_clk``, IR drop 1.72%, no slew or capacitance pin. At the interfaces its slacks at SS differ from the base's
+by a few ps (north inputs +23.8 ps, ``desc_ready`` +63.2 ps, enqueue bus in +55.3 ps). The ECO revision's views
+were built from that database with ``signoff_15``'s extraction, and every view check passed; their negative tests
+were not run. Its clock insertion at the port registers is that of section 5.2 within 2 ps; its Liberty figures
+are not given here.
 
 11. Open items
 ==============
 
-The base revision is signed off. ``signoff_13`` ended in SIGNOFF PASS with 28 checks passed, and it wrote its
-figures to ``runs/signoff.csv``. The rows that stand in ``signoff/pending`` are given in the table below. The
-base's only row is the project's own clock tree check, and the other rows are the ECO revision's.
+Both revisions are signed off: ``signoff_13`` (base) and ``signoff_15`` (ECO) ended in SIGNOFF PASS and wrote
+their figures to ``runs/signoff.csv``. The one row that stands in ``signoff/pending`` is given in the table below.
 
 ===============================  ================================================================================
 Row                              Miss
 ===============================  ================================================================================
-``clock_tree``                   Base, the project's own check. Clock slew over the specification's 60 ps at TT
-                                 on 14 inputs of trunk buffers, worst 147.2 ps at
-                                 ``clkbuf_1_1_0_core_clk_regs/A``, read by ``scripts/check_clock_tree.tcl`` on
-                                 ``signoff_13``'s parasitics. The register and macro clock pins are within the
-                                 limit (38.0 ps, ``signoff_13``)
-``hibiscus_oam-eco:slack``       ECO revision, not yet measured on ``close_09``. On ``route_04`` (``eco_04``)
-                                 setup missed by 48.8 ps at SS on 7 endpoints and hold by 24.5 ps at FF on 13
-                                 endpoints, into the LCK-pending flags
-``hibiscus_oam-eco:electrical``  ECO revision, not yet measured on ``close_09``. On ``route_04`` (``eco_04``)
-                                 data slew was over 320 ps on 256 pins at SS, 6 of them on the ECO's new drivers
-``hibiscus_oam-eco:goals``       ECO revision, not yet measured. The count of cells added and moved comes from a
-                                 whole sign-off run of the ECO revision, which has not been made
+``clock_tree``                   The project's own check, on both revisions. Clock slew over the specification's
+                                 60 ps at TT on 14 inputs of trunk buffers, worst 147.2 ps at
+                                 ``clkbuf_1_1_0_core_clk_regs/A`` (147.7 ps on the ECO revision), read by
+                                 ``scripts/check_clock_tree.tcl`` on each sign-off's parasitics. The register and
+                                 macro clock pins are within the limit (38.0 ps, ``signoff_13``)
 ===============================  ================================================================================
 
-Sign-off's timing, electrical and clock checks in ``signoff_13`` passed with the trunk slews of the
-``clock_tree`` row in place. The ECO revision's sign-off and views on ``close_09`` are not yet recorded (section
-10.3). The negative tests of the view checks were run only on the views of ``route_04`` (section 9.3). The four
-closing rounds of ``close_09``'s database ran at four commits of the flow, and a build from a clean checkout at
-the last commit, which runs all four rounds with the current scripts, has not been run. The SDC views depend on
+Sign-off's timing, electrical and clock checks passed with the trunk slews of the ``clock_tree`` row in place.
+The negative tests of the view checks ran on the base's views of ``close_09`` (section 9.3), not on the ECO's. The
+closing rounds of both databases ran at several commits of the flow, and a build from a clean checkout through
+``make signoff`` has not ended. The release is not done. The SDC views depend on
 the sign-off command's ``sdc.tcl`` (section 9.1). The LEF's obstructions cover the pins' own layers over the
 whole die, including the pins, and no chip-level route has yet reached them.

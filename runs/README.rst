@@ -84,6 +84,10 @@ eco_03      ECO on route_03, GDS    -24.0     -92.0       -29.8   n/a           
 eco_04      ECO on route_04, GDS    -48.8     -148.0      -24.5   n/a               0       18,106
 eco_05      ECO placed on route_04  +55.6     0.0         +17.2   n/a               n/a     n/a
 eco_06      ECO placed on close_09  +93.3     0.0         +20.1   n/a               n/a     n/a
+eco_07      ECO routed on close_09  +21.7     0.0         -9.3    none              0       n/a
+signoff_14  sign-off of eco_07      +21.7     0.0         -9.3    none              0       18,475
+eco_07      ECO closing round       +19.5     0.0         +9.1    none              0       n/a
+signoff_15  sign-off of eco_07      +19.5     0.0         +9.1    none              0       18,479
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 
 Runs that judged one class on an existing database are listed in the next table.
@@ -98,6 +102,8 @@ drt_memory          ``route_03``, first routing pass alone       43.6 GB; 29.6 G
 irv1                ``route_03``, grid with sparse rail cuts    1.62% VDD, 1.68% VSS
 views_04            ``route_04`` with the extraction and        hand-off views built, every check passes, and each
                     timing of ``signoff_04``                    fails on its bad input
-views of close_09   ``close_09``'s fourth round with the        hand-off views built, every check passes
-                    extraction of ``signoff_13``                (``runs/close_09.rst``); negative tests not run
+views of close_09   ``close_09``'s fourth round with the        hand-off views built, every check passes, and each
+                    extraction of ``signoff_13``                fails on its bad input (``runs/close_09.rst``)
+views of eco_07     ``eco_07`` after its closing round, with    hand-off views built, every check passes
+                    the extraction of ``signoff_15``            (``runs/eco_07.rst``); negative tests not run
 ==================  ==========================================  ====================================================

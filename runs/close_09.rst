@@ -214,7 +214,11 @@ SS, TT and FF, netlist, SPEF, SDC of both modes and the pin order. Every check p
 GDS with 1,551 port labels at their pins, the netlist with 1,551 ports and 123,910 instances, the LEF with 1,553
 pins and equal shapes, the pin order, both SDC views, and the Liberty of each corner within 5.0 ps of the drivers'
 delay and with every endpoint within 1.0 ps of sign-off's slack. The negative tests of the view checks
-(``views-negative``) were not run on these views.
+(``make -C flow views-negative``, from the worktree at ``6b072d9``) ran on these views afterwards and ended in
+``VIEWS NEGATIVE PASS``: each check failed on its bad copy and named its fault (GDS, netlist, LEF, pin order,
+both SDC modes and the Liberty model at each corner). The Liberty cases compared against the sign-off timing
+in that build's default sign-off folder (``build/signoff/full``, an earlier run's), not ``signoff_13``'s; a failure
+on the bad model is all that the negative test reads.
 
 6. Clock tree
 =============
