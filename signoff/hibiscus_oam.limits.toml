@@ -119,6 +119,13 @@ top_supply_layer = "M9"
 figure = "bench_walk_per_kcycle"
 min    = 1000
 
+# CCM rate, one record per cycle when the records spread over at least three
+# banks: 960 records for three banks in turn within 984 cycles, from the
+# bench's FIGURE ccm_three_bank_per_kcycle
+[[goal]]
+figure = "bench_ccm_three_bank_per_kcycle"
+min    = 975
+
 # Die outline fixed at RTL freeze: 1.6:1, long side west to east, 52%
 # starting utilization after the scan swap (296.62 x 185.49 um)
 [[goal]]
