@@ -45,7 +45,8 @@ Those of ``run09`` are the flow's after placement and after the clock tree's rep
 global route its repair's last setup figure and the worst hold endpoint while its hold repair ran (``runs/run09.rst``).
 Those of ``run10`` are the flow's after its timing repair at global route, at ``43d6c7a``, before the run was stopped
 (``runs/run10.rst``), and those of ``run11`` the flow's at the end of global route with the hold buffers, at
-``7389345`` (``runs/run11.rst``).
+``7389345`` (``runs/run11.rst``). Those of ``run12`` are the flow's at each stage of ``make signoff`` from an empty
+build folder at ``19a90f0`` (``runs/run12.rst``).
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -98,6 +99,8 @@ run09       clock tree, repaired    +2.2      0.0         -3.1    n/a           
 run09       global route            +35.2     n/a         -80.8   none              n/a     n/a
 run10       global route, stopped   +35.2     n/a         -43.7   none              n/a     n/a
 run11       global route            -12.4     -12.4       +10.0   none              n/a     n/a
+run12       clock tree, repaired    +2.2      0.0         -3.1    n/a               n/a     n/a
+run12       global route            -12.4     -12.4       +10.0   none              n/a     n/a
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 
 Runs that judged one class on an existing database are listed in the next table.
