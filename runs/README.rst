@@ -46,7 +46,8 @@ global route its repair's last setup figure and the worst hold endpoint while it
 Those of ``run10`` are the flow's after its timing repair at global route, at ``43d6c7a``, before the run was stopped
 (``runs/run10.rst``), and those of ``run11`` the flow's at the end of global route with the hold buffers, at
 ``7389345`` (``runs/run11.rst``). Those of ``run12`` are the flow's at each stage of ``make signoff`` from an empty
-build folder at ``19a90f0`` (``runs/run12.rst``).
+build folder at ``19a90f0`` (``runs/run12.rst``); at detailed route they are the closing stage's own extraction of
+``5_route.odb`` before its first round's repairs.
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -101,6 +102,7 @@ run10       global route, stopped   +35.2     n/a         -43.7   none          
 run11       global route            -12.4     -12.4       +10.0   none              n/a     n/a
 run12       clock tree, repaired    +2.2      0.0         -3.1    n/a               n/a     n/a
 run12       global route            -12.4     -12.4       +10.0   none              n/a     n/a
+run12       detailed route          -17.4     -23.6       -9.1    none              0       n/a
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 
 Runs that judged one class on an existing database are listed in the next table.

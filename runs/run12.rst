@@ -41,10 +41,32 @@ repair, which the second round and the last hold repair of ``flow/grt.tcl`` take
 3. Detailed route
 =================
 
-Started at 16:15 UTC on 6 threads. Running when this record was written.
+The flow's detailed route (``5_2_route``) ran from 16:15 to 18:27 UTC on 6 threads: 2 h 11 min, peak 39.2 GB. Its
+first pass left 57,608 violations, and the eighth optimization iteration none. Fill cells and ``5_route.odb``
+followed.
 
-4. Still to come
+4. First closing round
+======================
+
+The closing stage's first round (``flow/close.tcl``) read the extraction of ``5_route.odb`` before its repairs:
+setup -17.4 ps at SS (TNS -23.6 ps, 2 endpoints), hold -9.1 ps at SS (1 endpoint) and -4.1 ps at FF (2), and 7
+slew violations at SS. Its repairs, in 5.3 min:
+
+- 65 repeaters on 29 trunk nets whose worst load read over the bound, the worst before them 221.1 ps at a load
+  of ``clknet_0_u_walker.u_visited_ais.g_visited[29].gclk_clone9`` at SS and 133.3 ps on
+  ``clknet_7_28__leaf_core_clk_regs`` (``flow/trunk_repeat.tcl``);
+- 3 trunk drivers upsized from BUFx8 to BUFx12;
+- 49 core clock port registers moved to nearer leaves (before them the mean arrival 535.3 ps, the worst 53.6 ps
+  from it, 49 beyond 40 ps and none beyond the 62.5 ps bound);
+- 63 nets split for their extracted slew, with 162 buffers;
+- 3,241 hold buffers at the stage's 15 ps margin;
+- 3,470 cells added and 87 resized in all, 6,591 nets to route again.
+
+Its full route of the whole die began at 18:39 UTC on 8 threads and was running when this record was written.
+
+5. Still to come
 ================
 
-Four closing rounds, the final step and GDS, sign-off of the base with the IR drop at the 50 um feed, the ECO
-revision on its database and its sign-off, the project's own checks of both revisions and the hand-off views.
+The end of the first round, three more closing rounds, the final step and GDS, sign-off of the base with the IR
+drop at the 50 um feed, the ECO revision on its database and its sign-off, the project's own checks of both
+revisions and the hand-off views.
