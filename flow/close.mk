@@ -125,12 +125,20 @@ endif
 # on the close stamp, which leaves CLOSE_ROUNDS out: a further round starts
 # from the rounds before it. A round takes about 1 h 40 min with the full
 # route on 8 threads.
+# A round after CLOSE_CLOCK_ROUNDS whose input's extraction already meets
+# every bound of its repairs changes nothing: its repair step writes the
+# round's report and CLOSE_WORK.met, and the round's database is its input's
+# (close.tcl), in a few minutes.
 CLOSE_ROUND = round=$(ROUND); input=$(ROUND_INPUT); \
 	rm -f $@ $(REPORTS)/$(CLOSE_OUT)_round$(ROUND).rpt; \
 	$(CLOSE_RUN) CLOSE_STEP=extract CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_extract run || exit 1; \
 	$(CLOSE_RUN) CLOSE_STEP=repair CLOSE_INPUT=$$input CLOSE_ROUND=$$round RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_repair run || exit 1; \
-	$(CLOSE_ROUTE_STEPS) \
-	$(CLOSE_RUN) CLOSE_STEP=finish RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_finish run || exit 1; \
+	if [ -e $(CLOSE_WORK).met ]; then \
+	  cp $$input $(RESULTS)/$(CLOSE_OUT).odb; \
+	else \
+	  $(CLOSE_ROUTE_STEPS) \
+	  $(CLOSE_RUN) CLOSE_STEP=finish RUN_LOG_NAME_STEM=$(CLOSE_OUT)_round$${round}_finish run || exit 1; \
+	fi; \
 	test -s $(REPORTS)/$(CLOSE_OUT).rpt || exit 1; \
 	cp $(RESULTS)/$(CLOSE_OUT).odb $@; \
 	cp $(REPORTS)/$(CLOSE_OUT).rpt $(REPORTS)/$(CLOSE_OUT)_round$(ROUND).rpt

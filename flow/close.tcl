@@ -286,6 +286,30 @@ proc write_windows {nets} {
     puts "close: [llength $nets] nets to route in [llength $windows] windows ([elapsed])"
 }
 
+# A round that changes nothing: its report, with the figures of its input's
+# extraction, and the mark by which close.mk takes the input as the round's
+# database; the session ends here
+proc round_unchanged {before reason} {
+    set report [open $::env(REPORTS_DIR)/$::out.rpt w]
+    puts $report "Closing round $::env(CLOSE_ROUND) on $::input"
+    puts $report "Parasitics extracted with [file tail $::env(RCX_RULES)]; times in ps\n"
+    puts $report [format "%-8s %9s %9s %6s %9s %6s %9s %6s %6s %6s" \
+        Stage Setup TNS Ends "Hold SS" Ends "Hold FF" Ends Slew Cap]
+    puts $report [format "%-8s %9.1f %9.1f %6d %9.1f %6d %9.1f %6d %6d %6d" {*}$before]
+    puts $report "\n$reason: no route; the database is the input's\n"
+    close $report
+    set report $::env(REPORTS_DIR)/$::out.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+    report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
+    report_checks -path_delay min -scenes slow -group_path_count 5 -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -scenes slow -violators -digits 1 >> $report
+    set channel [open $::work.met w]
+    puts $channel $::input
+    close $channel
+    puts "close: round $::env(CLOSE_ROUND): $reason; no route ([elapsed])"
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Step repair: database and figures before
 # ----------------------------------------------------------------------------
@@ -324,7 +348,21 @@ if {$step eq "repair"} {
     # changed nets need (RSZ-0089 without them)
     source $::env(LAYER_PARASITICS_FILE)
     constrain $work.before.spef
-    note before [figures before]
+    set before [figures before]
+    note before $before
+
+    # A round that leaves the clock tree, on an input whose own extraction
+    # already meets every bound that its repairs serve (no setup end failing
+    # at SS, no hold end failing at SS or FF, no slew or capacitance
+    # violation at SS), changes nothing and routes nothing: its margins only
+    # cover the route that would follow, and each full route lays every net
+    # anew and moves timing (close_09's third round turned a met hold into
+    # -21.4 ps at FF). Its database is its input's, and close.mk copies it.
+    lassign $before - - - setup_ends - hold_slow_ends - hold_fast_ends slew_pins cap_pins
+    if {$::env(CLOSE_ROUND) > $::env(CLOSE_CLOCK_ROUNDS) &&
+        $setup_ends == 0 && $hold_slow_ends == 0 && $hold_fast_ends == 0 && $slew_pins == 0 && $cap_pins == 0} {
+        round_unchanged $before "Every bound of the round's repairs met on its input"
+    }
 
     # What each repair changes is found against this record of the cells,
     # their places and every net's pins
@@ -910,6 +948,10 @@ if {$step eq "repair"} {
     }
     puts "close: [llength $cleared] nets to route again ([elapsed])"
     note cleared [llength $cleared]
+    # Repairs that changed no net leave the input's routes as they are
+    if {![llength $cleared]} {
+        round_unchanged $before "The repairs changed no net"
+    }
 
     global_connect
     log_cmd global_route -end_incremental {*}$grt_args

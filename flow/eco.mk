@@ -164,7 +164,9 @@ endif
 # extraction. The rounds leave the clock tree as it is (CLOSE_CLOCK_ROUNDS
 # = 0), since the ECO keeps the base's tree ([frozen] of
 # signoff/hibiscus_oam.eco.toml), and repair hold at the flow's margin.
-# ECO_CLOSE_ROUNDS = 0 takes the routed database as it is.
+# ECO_CLOSE_ROUNDS = 0 takes the routed database as it is. A round whose
+# input already meets every bound of its repairs changes nothing, and ends
+# the rounds with that database (close.tcl).
 ECO_CLOSE_ROUNDS ?= 1
 ECO_CLOSE_OUT     = 6_1_close
 ECO_CLOSE_WORK    = $(BUILD)/objects/asap7/hibiscus_oam/eco/$(ECO_CLOSE_OUT)
@@ -183,6 +185,10 @@ $(ECO_RESULTS)/$(ECO_CLOSE_OUT).odb: $(ECO_RESULTS)/6_1_route.odb $(CLOSE_INPUTS
 	  input=$(ECO_RESULTS)/$(ECO_CLOSE_OUT)_input.odb; \
 	  $(ECO_CLOSE_RUN) CLOSE_STEP=extract CLOSE_INPUT=$$input RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_extract run || exit 1; \
 	  $(ECO_CLOSE_RUN) CLOSE_STEP=repair CLOSE_INPUT=$$input CLOSE_ROUND=$$round RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_repair run || exit 1; \
+	  if [ -e $(ECO_CLOSE_WORK).met ]; then \
+	    cp $(ECO_REPORTS)/$(ECO_CLOSE_OUT).rpt $(ECO_REPORTS)/$(ECO_CLOSE_OUT)_round$$round.rpt; \
+	    break; \
+	  fi; \
 	  $(ECO_CLOSE_RUN) CLOSE_STEP=full RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_full run || exit 1; \
 	  $(ECO_CLOSE_RUN) CLOSE_STEP=plan CLOSE_PASS=1 RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_plan1 run || exit 1; \
 	  $(ECO_CLOSE_RUN) CLOSE_STEP=finish RUN_LOG_NAME_STEM=$(ECO_CLOSE_OUT)_round$${round}_finish run || exit 1; \
