@@ -47,7 +47,8 @@ Those of ``run10`` are the flow's after its timing repair at global route, at ``
 (``runs/run10.rst``), and those of ``run11`` the flow's at the end of global route with the hold buffers, at
 ``7389345`` (``runs/run11.rst``). Those of ``run12`` are the flow's at each stage of ``make signoff`` from an empty
 build folder at ``19a90f0`` (``runs/run12.rst``); at detailed route they are the closing stage's own extraction of
-``5_route.odb`` before its first round's repairs.
+``5_route.odb`` before its first round's repairs. Those of ``run13`` are the flow's at each stage of ``make signoff``
+from an empty build folder at ``c453b5d`` (``runs/run13.rst``).
 
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 Run         Stage                   WNS (ps)  TNS (ps)    Hold    Overflow          DRC     Area (um2)
@@ -103,6 +104,8 @@ run11       global route            -12.4     -12.4       +10.0   none          
 run12       clock tree, repaired    +2.2      0.0         -3.1    n/a               n/a     n/a
 run12       global route            -12.4     -12.4       +10.0   none              n/a     n/a
 run12       detailed route          -17.4     -23.6       -9.1    none              0       n/a
+run13       clock tree, repaired    +2.2      0.0         -3.1    n/a               n/a     n/a
+run13       global route            -12.4     -12.4       +10.0   none              n/a     n/a
 ==========  ======================  ========  ==========  ======  ================  ======  ==========
 
 Runs that judged one class on an existing database are listed in the next table.
