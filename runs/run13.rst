@@ -59,5 +59,7 @@ yet taken the branch.
 4. Detailed route
 =================
 
-The flow's detailed route (``5_2_route``) began at 01:48 UTC on 31 December, on 6 threads. At this machine's
-pace it ends about three hours later, after this record was written.
+The flow's detailed route (``5_2_route``) began at 01:48 UTC on 31 December, on 6 threads. At 02:40 UTC its
+first pass stood at half the die with 14,735 violations, at 28 GB of the machine's memory in use. At this
+machine's pace it would end about three hours after its start; the run was stopped before that, with
+``5_1_grt.odb`` as its last result. A kept build folder restarts at detailed route.
